@@ -24,7 +24,7 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/barred_cells.tcl
 export CHAN_SIDE = 168.768
 export CHAN_PITCH = 179.136
 export STRIP_HEIGHT = 5.184
-export BAND_HEIGHT = 60.48
+export BAND_HEIGHT = 72.576
 
 # Repair
 export SETUP_SLACK_MARGIN = 0
@@ -35,7 +35,10 @@ export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 
 # Clock tree
+# The skew limit of 40 ps leaves 20 of the partition's 60 to routing and the corners.
 # Port budgets follow the tree, so repair after it runs in the hook, with the tree marked built.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)

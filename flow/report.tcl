@@ -1,8 +1,19 @@
-# Timing and size of a placed level
+# Timing and size of a level at one stage
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage $::env(REPORT_STAGE)
+load_design $stage.odb $stage.sdc
+
+# Take the wires as the stage has them
+# Before the tree the clocks are ideal. From the tree on they are propagated.
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
+switch $::env(REPORT_WIRES) {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  extraction { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+}
 set out $::env(REPORT_DIR)
 
 # Report the worst paths

@@ -1,11 +1,21 @@
-# Abstract of the placed partition
+# Abstract of the partition
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(ABSTRACT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Time the partition as built
+# A routed partition is extracted and timed with its clock tree. A placed one, for a trial of
+# the top only, is timed on estimated wires with ideal clocks.
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view
 # Each session loads one corner, so that each view gets its own clock-to-output.

@@ -11,6 +11,7 @@ export ABSTRACT_DIR = $(PROJECT_DIR)/build/rlc_chan/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(ABSTRACT_DIR)/rlc_chan.lef
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rlc_chan/final/rlc_chan.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ABSTRACT_DIR)/rlc_chan_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ABSTRACT_DIR)/rlc_chan_fast.lib
 
@@ -38,3 +39,11 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/global_place.tcl
 export SCAN_CHAINS_CORE = 0 1 2 3
 export SCAN_CHAIN_REPORT = $(LEVEL_DIR)/place/scan_chains.rpt
+
+# Final report
+# M8 and M9 carry the top's mesh and need resistance values for the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/pre_final.tcl
+
+# Clock tree
+# The top lays its own core_clk trunk and PHY clock buffers before the tree builder runs.
+export PRE_CTS_TCL = $(HOOK_DIR)/cts_trunk.tcl

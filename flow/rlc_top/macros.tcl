@@ -25,23 +25,24 @@ foreach name $partitions {
 }
 
 # Place one reorder group
-# From its west end the group holds two SRAMs back to back, a channel, two more back to back,
-# a channel and the fifth, so that every channel has pins on both sides and the first SRAM's
-# pins face the open band. The east group is the mirror image.
+# A side of pins holds about 150 signals on M4, which escape on M3 and M5 within about 12 um, so
+# two pin sides that face each other need about 25 um between them. Channels of 10 um between
+# facing pins overflowed at the first detailed route. The group is therefore spread along the
+# north edge in back-to-back pairs one bump column (50 um) apart, with every pin side facing at
+# least 33 um of open band, and the fifth SRAM faces the nearer pair. The east group is the
+# mirror image.
 proc place_reorder_group {names center top mirrored} {
   set sram_width 8.36
-  set channel 10.368
-  set group_width [expr {5 * $sram_width + 2 * $channel}]
+  set pitch 50.0
   set y [expr {floor(($top - 1.08 - 33.6) / 0.27) * 0.27}]
-  set offsets [list 0 $sram_width [expr {2 * $sram_width + $channel}] [expr {3 * $sram_width + $channel}] \
-    [expr {4 * $sram_width + 2 * $channel}]]
+  set offsets [list [expr {-$pitch - $sram_width}] [expr {-$pitch}] [expr {-$sram_width}] 0 [expr {$pitch - $sram_width / 2}]]
   set facing {R0 MY R0 MY R0}
   foreach name $names offset $offsets orient $facing {
     if {$mirrored} {
-      set x [expr {$center + $group_width / 2 - $offset - $sram_width}]
+      set x [expr {$center - $offset - $sram_width}]
       set orient [expr {$orient eq "R0" ? "MY" : "R0"}]
     } else {
-      set x [expr {$center - $group_width / 2 + $offset}]
+      set x [expr {$center + $offset}]
     }
     set x [expr {floor($x / 0.054) * 0.054}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
