@@ -51,7 +51,7 @@ ROUTE_SCRIPTS = $(wildcard flow/*route*.tcl flow/*/*route*.tcl flow/*final*.tcl 
 define level
 $(1)_RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
 $(1)_SDC_FILES = $$(sort $$($(1)_SDC) $$(wildcard $$(dir $$($(1)_SDC))*.sdc))
-$(1)_FLOW_INPUTS = $$($(1)_SDC_FILES) $$(sort $$(wildcard flow/$(1)/* flow/*.mk $$(filter-out flow/picture.tcl flow/report.tcl,$$(wildcard flow/*.tcl))))
+$(1)_FLOW_INPUTS = $$($(1)_SDC_FILES) $$(sort $$(filter-out %/abstract.tcl,$$(wildcard flow/$(1)/*)) flow/common.mk $$(filter-out flow/picture.tcl flow/report.tcl,$$(wildcard flow/*.tcl)))
 $(1)_CTS_INPUTS = $$(filter-out $$(ROUTE_SCRIPTS),$$($(1)_FLOW_INPUTS))
 $(1)_PLACE_INPUTS = $$(filter-out $$(CTS_SCRIPTS),$$($(1)_CTS_INPUTS))
 

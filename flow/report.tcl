@@ -9,12 +9,28 @@ load_design $stage.odb $stage.sdc
 if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
+set out $::env(REPORT_DIR)
+
+# Check the routed wires before extraction
+# Extraction refuses a layout with shorts, so the router's checks come first and their counts
+# stand in the figures even when extraction then stops the report.
+set routing_figures {}
+if {$::env(REPORT_WIRES) eq "extraction"} {
+  drt::check_drc -output_file $out/drc.rpt
+  set drc_count [regexp -all -line {^\s*violation type:} [read [open $out/drc.rpt]]]
+  set wiring_faults [check_wiring]
+  set routed [design_is_routed]
+  set routing_figures [list "router violations $drc_count" "wiring faults $wiring_faults" "routed $routed"]
+  set partial [open $out/routing.txt w]
+  puts $partial [join $routing_figures \n]
+  close $partial
+}
+
 switch $::env(REPORT_WIRES) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extraction { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+  extraction { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
 }
-set out $::env(REPORT_DIR)
 
 # Report the worst paths
 foreach corner $::env(CORNERS) {
@@ -113,6 +129,9 @@ puts $figures [format "cells %d area %.0f macros %.0f rows %.0f utilization %.1f
 puts $figures "barred cells $barred"
 dict for {vt count} $counts {
   puts $figures [format "threshold %s cells %d share %.1f" $vt $count [expr {100.0 * $count / $cells}]]
+}
+foreach line $routing_figures {
+  puts $figures $line
 }
 close $figures
 puts [read [open $out/figures.txt]]

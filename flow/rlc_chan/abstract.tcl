@@ -12,7 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # the top only, is timed on estimated wires with ideal clocks.
 if {$stage eq "6_final"} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }
