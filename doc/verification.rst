@@ -104,7 +104,8 @@ plus arguments                                                            what t
 ========================================================================= =============================================================
 ``+test=workload``                                                        lookups only on both lanes every cycle, both result lanes ready,
                                                                           half of them to preloaded entries; throughput over 10,000
-                                                                          cycles after a 2,000-cycle ramp
+                                                                          cycles after a 2,000-cycle ramp, and reads spread over all 16
+                                                                          banks of every channel
 ``+test=mixed +seed=1``                                                   random lookups, updates, configuration writes and reads of top
                                                                           and channel registers, bad opcodes, unmapped addresses and
                                                                           writes of read-only registers, with gaps and results held back
@@ -113,7 +114,8 @@ plus arguments                                                            what t
                                                                           index, update-update-lookup, random traffic on eight indexes,
                                                                           lookups of indexes queued behind a deep region of the other lane,
                                                                           and 96 updates of 48 indexes per channel with lookups of them from
-                                                                          both lanes, so that every shadow entry is used
+                                                                          both lanes, so that every shadow entry is used; shadow credits
+                                                                          again at the end
 ``+test=shadow +seed=3``                                                  a lookup right after an update of the same index on the same
                                                                           lane is valid within 12 cycles, on an idle block, while the
                                                                           other lane backlogs the channel with lookups and updates, and
@@ -122,9 +124,10 @@ plus arguments                                                            what t
                                                                           both lanes offer; the other keeps 90% of the rate it had alone,
                                                                           and the held lane stops at exactly 128 packets. Then bursts of
                                                                           40 lookups to a channel with read latency 4 behind one to a
-                                                                          channel with latency 24, and 120 lookups of one lane offered
-                                                                          while every PHY is in reset for 150 ns, with the other lane
-                                                                          running
+                                                                          channel with latency 24, both result lanes held while both lanes
+                                                                          offer lookups of one channel and its PHY is reset, for every
+                                                                          channel, and 120 lookups of one lane offered while every PHY is
+                                                                          in reset for 150 ns, with the other lane running
 ``+test=ecc +seed=5``                                                     single errors in data and check bits, double errors, single and
                                                                           double errors in different words, all banks or one bank, after
                                                                           preload and after an update walk; then, in every channel, each
@@ -155,7 +158,30 @@ channel on each lane, interleaved by channel. Each lane must take exactly 128
 of them, 32 per channel, and hold the last flit of the 129th. The bench does
 this twice on a fresh block with 3,000 idle cycles before each, so that an
 entry that the first round fails to free shows as a missing credit in the
-second.
+second. It does the same again after the rest of its traffic, so that an
+entry that a lookup hit and that is then never freed shows as well. The first
+of these two rounds uses every entry of each lane again.
+
+Full result pool
+----------------
+
+A channel keeps the DRAM results of both lanes in one pool of 40 entries
+until its result ports take them. The stall run holds both result lanes low
+while both lanes offer lookups of one channel with a read latency of 24
+cycles, so that the pool fills to all 40 entries. The lanes stop short of
+128 packets, because the channel's queues fill before the reorder slots.
+Each round resets the channel's PHY 60 to 120 cycles after the lanes start,
+so that the reads in flight retire into the pool one in every cycle, from a
+different fill level in each round.
+
+Bank spread
+-----------
+
+Each channel model counts the reads of each bank. At the end of the workload
+every bank of every channel must have served at least a quarter of its even
+share of the channel's reads, since an entry in all 16 banks lets a read go
+to any bank past its row cycle. The run prints the fewest and most reads of
+a bank for each channel.
 
 Resets
 ------
@@ -217,7 +243,7 @@ What the bench does not check
   row cycle even if the bank selector's timers run long, and the bank
   selector never gives a read or write the bank that it refreshes in the
   same cycle, so a fault in either copy changes only the throughput.
-* A channel's result pool holding eight or more results of one lane. The
-  crossbar takes a head result and a held result in every cycle, which is
-  more than four channels deliver, so no port-level stimulus found so far
-  backs the pool up that far.
+* The order in which a channel's intake reads its two queue regions when
+  both have packets waiting. It changes only the cycle in which a packet
+  enters the window, and the window takes the heads of the two regions in
+  either order, so no port shows it.

@@ -38,6 +38,7 @@ module rlc_rldram_model #(
   int reads = 0;
   int writes = 0;
   int refreshes = 0;
+  int bank_reads [16] = '{default: 0};
   realtime last_write_time = 0;
 
   // Refresh schedule
@@ -209,6 +210,7 @@ module rlc_rldram_model #(
         end
         else begin
           reads++;
+          bank_reads[cmd0_bank]++;
           due_cycle.push_back(cycle + longint'(read_latency));
           due_data.push_back(stored(cmd0_bank, cmd0_addr));
         end

@@ -399,6 +399,15 @@ module rlc_tb;
     endcase
   endfunction
 
+  function automatic int dram_bank_reads(int channel, int bank);
+    case (channel)
+      0: return dram0.bank_reads[bank];
+      1: return dram1.bank_reads[bank];
+      2: return dram2.bank_reads[bank];
+      default: return dram3.bank_reads[bank];
+    endcase
+  endfunction
+
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -1046,7 +1055,23 @@ module rlc_tb;
     settle();
     $display("FIGURE cycles %0d", cycle);
     if (rate < 1875) fail($sformatf("throughput %0d results per 1000 cycles, below 1875", rate));
+    for (int c = 0; c < 4; c++) check_bank_spread(c);
   endtask
+
+  // Check that the reads of a channel reach every bank
+  function automatic void check_bank_spread(int channel);
+    int total = 0;
+    int least = -1;
+    int most = 0;
+    for (int b = 0; b < 16; b++) begin
+      int count = dram_bank_reads(channel, b);
+      total += count;
+      if (least < 0 || count < least) least = count;
+      if (count > most) most = count;
+    end
+    $display("workload: channel %0d reads %0d to %0d times from each bank", channel, least, most);
+    if (least * 64 < total) fail($sformatf("a bank of channel %0d served %0d of %0d reads, under a quarter of its share", channel, least, total));
+  endfunction
 
   // Mixed traffic test
   task automatic test_mixed();
@@ -1201,12 +1226,23 @@ module rlc_tb;
       end
       settle();
     end
+
+    // Count the credits again after the traffic. The first round uses every
+    // entry, so that an entry that a lookup hit and that is never freed
+    // afterwards shows as a missing credit in the second.
+    $display("hazard: every shadow credit back after the traffic");
+    shadow_credits();
+    shadow_credits();
   endtask
 
   // Hold every channel's writes in a PHY reset and count the updates that each lane accepts
   task automatic shadow_credits();
     rlc_packet sent [2][$];
     settle();
+    for (int lane = 0; lane < 2; lane++) begin
+      idle_percent[lane] = 0;
+      ready_percent[lane] = 100;
+    end
     $display("hazard: idle until every update has left, so that every shadow credit is back");
     run(3000);
     $display("hazard: each lane offers 33 updates per channel while every PHY is in reset");
@@ -1339,6 +1375,29 @@ module rlc_tb;
       settle();
       idle_percent[other] = 0;
       channel_mask[other] = 4'hF;
+    end
+    // Fill each channel's result pool from both lanes. The PHY reset retires
+    // the reads in flight into the pool one in every cycle, from a different
+    // fill level in each round.
+    for (int c = 0; c < 4; c++) dram_latency(c, 24);
+    for (int c = 0; c < 4; c++) begin
+      $display("stall: both result lanes held low while both lanes offer lookups of channel %0d, and its PHY is reset", c);
+      for (int lane = 0; lane < 2; lane++) begin
+        channel_mask[lane] = 4'(1 << c);
+        set_mix(lane, 100, 0, 0, 0);
+        max_outstanding[lane] = outstanding[lane].size();
+        ready_percent[lane] = 0;
+        auto_on[lane] = 1;
+      end
+      run(60 + 20 * c);
+      pulse_resets(0, 4'(1 << c), 100.0);
+      run(1200);
+      $display("stall: lanes hold %0d and %0d packets outstanding", max_outstanding[0], max_outstanding[1]);
+      for (int lane = 0; lane < 2; lane++) begin
+        ready_percent[lane] = 100;
+        channel_mask[lane] = 4'hF;
+      end
+      settle();
     end
     for (int round = 0; round < 4; round++) begin
       int lane = round % 2;
