@@ -47,7 +47,12 @@ set_dont_touch $clock_gates
 puts "clock gates kept: [llength $clock_gates]"
 
 # Synthesize and write
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is.
+set stage_options {}
+if {[info exists ::env(SYNTH_STAGES_DIR)]} {
+  set stage_options [list -stages $::env(SYNTH_STAGES_DIR)]
+}
+synthesize -effort high {*}$stage_options
 report_results
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_cell_usage -flat > $out_dir/cells.rpt

@@ -42,3 +42,6 @@ tools-check:
 	  test -x $$tool || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@echo "every tool is installed"
+
+# Equivalence checks
+include tools/eqcheck.mk
