@@ -59,6 +59,10 @@ for job in "signoff_top_function $top_job" "signoff_chan_function $chan_job"; do
     fi
 done
 
+# Hold the routed results to zero router violations and no negative slack, apart from listed misses
+step routed python3 scripts/check_flow.py \
+    rlc_chan=build/rlc_chan/final/figures.txt rlc_top=build/rlc_top/final/figures.txt
+
 # Hold each level's constraints and taps to the limits
 step early_chan verdict "$out/early_chan.txt" \
     signoff run signoff/rlc_chan.toml --early build/rlc_chan/place/rlc_chan.def --out build/ci/signoff/rlc_chan.early
@@ -72,6 +76,15 @@ step placed_chan python3 scripts/check_placed.py --level partition \
 step placed_top python3 scripts/check_placed.py --level top \
     --def build/rlc_top/place/rlc_top.def --config flow/rlc_top/config.mk \
     --lef build/rlc_chan/abstract/rlc_chan.lef
+
+# Prove each level's last netlist equal to the RTL
+step eqcheck make eqcheck
+
+# Shift through every scan chain of both final netlists
+step scan make scan-sim
+
+# Hold the committed bump sources to the final straps
+step ir_sources make ir-sources-check
 
 # Hold the control outputs to known values after reset
 step fourstate make fourstate
