@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include scripts/scan.mk
+include scripts/power.mk
 include tools/fourstate.mk
 include flow/common.mk
 include model/murphi/model.mk

@@ -1,4 +1,4 @@
-include = "signoff/rlc_top.limits.toml"
+include = ["signoff/rlc_top.limits.toml", "signoff/rlc_top.sources.toml"]
 design = "design.json"
 
 # The partition's timing and layout views; an early run may point this at a placed partition's views
@@ -86,160 +86,3 @@ reason = "test_mode passes the reset pins straight to the logic, and scan_en hol
 
 [power]
 workload = "test=workload"
-# Bumps of 16 um on M9, each rail at a 50 um pitch in both directions over the 768.4 x 250.0 um die,
-# with the VSS columns halfway between the VDD columns. Each bump feeds its rail's M9 strap at three
-# points under the pad.
-sources.VDD = [
-    ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0],
-    ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0],
-    ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0],
-    ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0],
-    ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0],
-    ["M9", 275.0, 19.0], ["M9", 275.0, 25.0], ["M9", 275.0, 31.0],
-    ["M9", 325.0, 19.0], ["M9", 325.0, 25.0], ["M9", 325.0, 31.0],
-    ["M9", 375.0, 19.0], ["M9", 375.0, 25.0], ["M9", 375.0, 31.0],
-    ["M9", 425.0, 19.0], ["M9", 425.0, 25.0], ["M9", 425.0, 31.0],
-    ["M9", 475.0, 19.0], ["M9", 475.0, 25.0], ["M9", 475.0, 31.0],
-    ["M9", 525.0, 19.0], ["M9", 525.0, 25.0], ["M9", 525.0, 31.0],
-    ["M9", 575.0, 19.0], ["M9", 575.0, 25.0], ["M9", 575.0, 31.0],
-    ["M9", 625.0, 19.0], ["M9", 625.0, 25.0], ["M9", 625.0, 31.0],
-    ["M9", 675.0, 19.0], ["M9", 675.0, 25.0], ["M9", 675.0, 31.0],
-    ["M9", 725.0, 19.0], ["M9", 725.0, 25.0], ["M9", 725.0, 31.0],
-    ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
-    ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
-    ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
-    ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
-    ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0],
-    ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0],
-    ["M9", 325.0, 69.0], ["M9", 325.0, 75.0], ["M9", 325.0, 81.0],
-    ["M9", 375.0, 69.0], ["M9", 375.0, 75.0], ["M9", 375.0, 81.0],
-    ["M9", 425.0, 69.0], ["M9", 425.0, 75.0], ["M9", 425.0, 81.0],
-    ["M9", 475.0, 69.0], ["M9", 475.0, 75.0], ["M9", 475.0, 81.0],
-    ["M9", 525.0, 69.0], ["M9", 525.0, 75.0], ["M9", 525.0, 81.0],
-    ["M9", 575.0, 69.0], ["M9", 575.0, 75.0], ["M9", 575.0, 81.0],
-    ["M9", 625.0, 69.0], ["M9", 625.0, 75.0], ["M9", 625.0, 81.0],
-    ["M9", 675.0, 69.0], ["M9", 675.0, 75.0], ["M9", 675.0, 81.0],
-    ["M9", 725.0, 69.0], ["M9", 725.0, 75.0], ["M9", 725.0, 81.0],
-    ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0],
-    ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0],
-    ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0],
-    ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0],
-    ["M9", 225.0, 119.0], ["M9", 225.0, 125.0], ["M9", 225.0, 131.0],
-    ["M9", 275.0, 119.0], ["M9", 275.0, 125.0], ["M9", 275.0, 131.0],
-    ["M9", 325.0, 119.0], ["M9", 325.0, 125.0], ["M9", 325.0, 131.0],
-    ["M9", 375.0, 119.0], ["M9", 375.0, 125.0], ["M9", 375.0, 131.0],
-    ["M9", 425.0, 119.0], ["M9", 425.0, 125.0], ["M9", 425.0, 131.0],
-    ["M9", 475.0, 119.0], ["M9", 475.0, 125.0], ["M9", 475.0, 131.0],
-    ["M9", 525.0, 119.0], ["M9", 525.0, 125.0], ["M9", 525.0, 131.0],
-    ["M9", 575.0, 119.0], ["M9", 575.0, 125.0], ["M9", 575.0, 131.0],
-    ["M9", 625.0, 119.0], ["M9", 625.0, 125.0], ["M9", 625.0, 131.0],
-    ["M9", 675.0, 119.0], ["M9", 675.0, 125.0], ["M9", 675.0, 131.0],
-    ["M9", 725.0, 119.0], ["M9", 725.0, 125.0], ["M9", 725.0, 131.0],
-    ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0],
-    ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0],
-    ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0],
-    ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0],
-    ["M9", 225.0, 169.0], ["M9", 225.0, 175.0], ["M9", 225.0, 181.0],
-    ["M9", 275.0, 169.0], ["M9", 275.0, 175.0], ["M9", 275.0, 181.0],
-    ["M9", 325.0, 169.0], ["M9", 325.0, 175.0], ["M9", 325.0, 181.0],
-    ["M9", 375.0, 169.0], ["M9", 375.0, 175.0], ["M9", 375.0, 181.0],
-    ["M9", 425.0, 169.0], ["M9", 425.0, 175.0], ["M9", 425.0, 181.0],
-    ["M9", 475.0, 169.0], ["M9", 475.0, 175.0], ["M9", 475.0, 181.0],
-    ["M9", 525.0, 169.0], ["M9", 525.0, 175.0], ["M9", 525.0, 181.0],
-    ["M9", 575.0, 169.0], ["M9", 575.0, 175.0], ["M9", 575.0, 181.0],
-    ["M9", 625.0, 169.0], ["M9", 625.0, 175.0], ["M9", 625.0, 181.0],
-    ["M9", 675.0, 169.0], ["M9", 675.0, 175.0], ["M9", 675.0, 181.0],
-    ["M9", 725.0, 169.0], ["M9", 725.0, 175.0], ["M9", 725.0, 181.0],
-    ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0],
-    ["M9", 75.0, 219.0], ["M9", 75.0, 225.0], ["M9", 75.0, 231.0],
-    ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0],
-    ["M9", 175.0, 219.0], ["M9", 175.0, 225.0], ["M9", 175.0, 231.0],
-    ["M9", 225.0, 219.0], ["M9", 225.0, 225.0], ["M9", 225.0, 231.0],
-    ["M9", 275.0, 219.0], ["M9", 275.0, 225.0], ["M9", 275.0, 231.0],
-    ["M9", 325.0, 219.0], ["M9", 325.0, 225.0], ["M9", 325.0, 231.0],
-    ["M9", 375.0, 219.0], ["M9", 375.0, 225.0], ["M9", 375.0, 231.0],
-    ["M9", 425.0, 219.0], ["M9", 425.0, 225.0], ["M9", 425.0, 231.0],
-    ["M9", 475.0, 219.0], ["M9", 475.0, 225.0], ["M9", 475.0, 231.0],
-    ["M9", 525.0, 219.0], ["M9", 525.0, 225.0], ["M9", 525.0, 231.0],
-    ["M9", 575.0, 219.0], ["M9", 575.0, 225.0], ["M9", 575.0, 231.0],
-    ["M9", 625.0, 219.0], ["M9", 625.0, 225.0], ["M9", 625.0, 231.0],
-    ["M9", 675.0, 219.0], ["M9", 675.0, 225.0], ["M9", 675.0, 231.0],
-    ["M9", 725.0, 219.0], ["M9", 725.0, 225.0], ["M9", 725.0, 231.0],
-]
-sources.VSS = [
-    ["M9", 50.0, 19.0], ["M9", 50.0, 25.0], ["M9", 50.0, 31.0],
-    ["M9", 100.0, 19.0], ["M9", 100.0, 25.0], ["M9", 100.0, 31.0],
-    ["M9", 150.0, 19.0], ["M9", 150.0, 25.0], ["M9", 150.0, 31.0],
-    ["M9", 200.0, 19.0], ["M9", 200.0, 25.0], ["M9", 200.0, 31.0],
-    ["M9", 250.0, 19.0], ["M9", 250.0, 25.0], ["M9", 250.0, 31.0],
-    ["M9", 300.0, 19.0], ["M9", 300.0, 25.0], ["M9", 300.0, 31.0],
-    ["M9", 350.0, 19.0], ["M9", 350.0, 25.0], ["M9", 350.0, 31.0],
-    ["M9", 400.0, 19.0], ["M9", 400.0, 25.0], ["M9", 400.0, 31.0],
-    ["M9", 450.0, 19.0], ["M9", 450.0, 25.0], ["M9", 450.0, 31.0],
-    ["M9", 500.0, 19.0], ["M9", 500.0, 25.0], ["M9", 500.0, 31.0],
-    ["M9", 550.0, 19.0], ["M9", 550.0, 25.0], ["M9", 550.0, 31.0],
-    ["M9", 600.0, 19.0], ["M9", 600.0, 25.0], ["M9", 600.0, 31.0],
-    ["M9", 650.0, 19.0], ["M9", 650.0, 25.0], ["M9", 650.0, 31.0],
-    ["M9", 700.0, 19.0], ["M9", 700.0, 25.0], ["M9", 700.0, 31.0],
-    ["M9", 750.0, 19.0], ["M9", 750.0, 25.0], ["M9", 750.0, 31.0],
-    ["M9", 50.0, 69.0], ["M9", 50.0, 75.0], ["M9", 50.0, 81.0],
-    ["M9", 100.0, 69.0], ["M9", 100.0, 75.0], ["M9", 100.0, 81.0],
-    ["M9", 150.0, 69.0], ["M9", 150.0, 75.0], ["M9", 150.0, 81.0],
-    ["M9", 200.0, 69.0], ["M9", 200.0, 75.0], ["M9", 200.0, 81.0],
-    ["M9", 250.0, 69.0], ["M9", 250.0, 75.0], ["M9", 250.0, 81.0],
-    ["M9", 300.0, 69.0], ["M9", 300.0, 75.0], ["M9", 300.0, 81.0],
-    ["M9", 350.0, 69.0], ["M9", 350.0, 75.0], ["M9", 350.0, 81.0],
-    ["M9", 400.0, 69.0], ["M9", 400.0, 75.0], ["M9", 400.0, 81.0],
-    ["M9", 450.0, 69.0], ["M9", 450.0, 75.0], ["M9", 450.0, 81.0],
-    ["M9", 500.0, 69.0], ["M9", 500.0, 75.0], ["M9", 500.0, 81.0],
-    ["M9", 550.0, 69.0], ["M9", 550.0, 75.0], ["M9", 550.0, 81.0],
-    ["M9", 600.0, 69.0], ["M9", 600.0, 75.0], ["M9", 600.0, 81.0],
-    ["M9", 650.0, 69.0], ["M9", 650.0, 75.0], ["M9", 650.0, 81.0],
-    ["M9", 700.0, 69.0], ["M9", 700.0, 75.0], ["M9", 700.0, 81.0],
-    ["M9", 750.0, 69.0], ["M9", 750.0, 75.0], ["M9", 750.0, 81.0],
-    ["M9", 50.0, 119.0], ["M9", 50.0, 125.0], ["M9", 50.0, 131.0],
-    ["M9", 100.0, 119.0], ["M9", 100.0, 125.0], ["M9", 100.0, 131.0],
-    ["M9", 150.0, 119.0], ["M9", 150.0, 125.0], ["M9", 150.0, 131.0],
-    ["M9", 200.0, 119.0], ["M9", 200.0, 125.0], ["M9", 200.0, 131.0],
-    ["M9", 250.0, 119.0], ["M9", 250.0, 125.0], ["M9", 250.0, 131.0],
-    ["M9", 300.0, 119.0], ["M9", 300.0, 125.0], ["M9", 300.0, 131.0],
-    ["M9", 350.0, 119.0], ["M9", 350.0, 125.0], ["M9", 350.0, 131.0],
-    ["M9", 400.0, 119.0], ["M9", 400.0, 125.0], ["M9", 400.0, 131.0],
-    ["M9", 450.0, 119.0], ["M9", 450.0, 125.0], ["M9", 450.0, 131.0],
-    ["M9", 500.0, 119.0], ["M9", 500.0, 125.0], ["M9", 500.0, 131.0],
-    ["M9", 550.0, 119.0], ["M9", 550.0, 125.0], ["M9", 550.0, 131.0],
-    ["M9", 600.0, 119.0], ["M9", 600.0, 125.0], ["M9", 600.0, 131.0],
-    ["M9", 650.0, 119.0], ["M9", 650.0, 125.0], ["M9", 650.0, 131.0],
-    ["M9", 700.0, 119.0], ["M9", 700.0, 125.0], ["M9", 700.0, 131.0],
-    ["M9", 750.0, 119.0], ["M9", 750.0, 125.0], ["M9", 750.0, 131.0],
-    ["M9", 50.0, 169.0], ["M9", 50.0, 175.0], ["M9", 50.0, 181.0],
-    ["M9", 100.0, 169.0], ["M9", 100.0, 175.0], ["M9", 100.0, 181.0],
-    ["M9", 150.0, 169.0], ["M9", 150.0, 175.0], ["M9", 150.0, 181.0],
-    ["M9", 200.0, 169.0], ["M9", 200.0, 175.0], ["M9", 200.0, 181.0],
-    ["M9", 250.0, 169.0], ["M9", 250.0, 175.0], ["M9", 250.0, 181.0],
-    ["M9", 300.0, 169.0], ["M9", 300.0, 175.0], ["M9", 300.0, 181.0],
-    ["M9", 350.0, 169.0], ["M9", 350.0, 175.0], ["M9", 350.0, 181.0],
-    ["M9", 400.0, 169.0], ["M9", 400.0, 175.0], ["M9", 400.0, 181.0],
-    ["M9", 450.0, 169.0], ["M9", 450.0, 175.0], ["M9", 450.0, 181.0],
-    ["M9", 500.0, 169.0], ["M9", 500.0, 175.0], ["M9", 500.0, 181.0],
-    ["M9", 550.0, 169.0], ["M9", 550.0, 175.0], ["M9", 550.0, 181.0],
-    ["M9", 600.0, 169.0], ["M9", 600.0, 175.0], ["M9", 600.0, 181.0],
-    ["M9", 650.0, 169.0], ["M9", 650.0, 175.0], ["M9", 650.0, 181.0],
-    ["M9", 700.0, 169.0], ["M9", 700.0, 175.0], ["M9", 700.0, 181.0],
-    ["M9", 750.0, 169.0], ["M9", 750.0, 175.0], ["M9", 750.0, 181.0],
-    ["M9", 50.0, 219.0], ["M9", 50.0, 225.0], ["M9", 50.0, 231.0],
-    ["M9", 100.0, 219.0], ["M9", 100.0, 225.0], ["M9", 100.0, 231.0],
-    ["M9", 150.0, 219.0], ["M9", 150.0, 225.0], ["M9", 150.0, 231.0],
-    ["M9", 200.0, 219.0], ["M9", 200.0, 225.0], ["M9", 200.0, 231.0],
-    ["M9", 250.0, 219.0], ["M9", 250.0, 225.0], ["M9", 250.0, 231.0],
-    ["M9", 300.0, 219.0], ["M9", 300.0, 225.0], ["M9", 300.0, 231.0],
-    ["M9", 350.0, 219.0], ["M9", 350.0, 225.0], ["M9", 350.0, 231.0],
-    ["M9", 400.0, 219.0], ["M9", 400.0, 225.0], ["M9", 400.0, 231.0],
-    ["M9", 450.0, 219.0], ["M9", 450.0, 225.0], ["M9", 450.0, 231.0],
-    ["M9", 500.0, 219.0], ["M9", 500.0, 225.0], ["M9", 500.0, 231.0],
-    ["M9", 550.0, 219.0], ["M9", 550.0, 225.0], ["M9", 550.0, 231.0],
-    ["M9", 600.0, 219.0], ["M9", 600.0, 225.0], ["M9", 600.0, 231.0],
-    ["M9", 650.0, 219.0], ["M9", 650.0, 225.0], ["M9", 650.0, 231.0],
-    ["M9", 700.0, 219.0], ["M9", 700.0, 225.0], ["M9", 700.0, 231.0],
-    ["M9", 750.0, 219.0], ["M9", 750.0, 225.0], ["M9", 750.0, 231.0],
-]
