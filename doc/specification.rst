@@ -207,7 +207,7 @@ bypass. They are applied after the tree by buffers on the leaf nets.
 Floorplan
 ---------
 
-The outline is about 3:1. The four partitions sit in a row along the
+The outline is about 3:1 (2.87:1). The four partitions sit in a row along the
 south edge, and the top logic and reorder SRAMs in a band along the
 north edge. The plan's first outline gave each partition 126 um for
 67,000 cells. The first syntheses gave 88,000 cells and 16,800 um2 of
@@ -220,13 +220,13 @@ on the top's tracks.
 =============== ================== ======== ================ ==============================================
 region          x (um)             y (um)   size (um)        content
 =============== ================== ======== ================ ==============================================
-block           0                  0        706.752 x        about 3:1
-                                            234.432
+block           0                  0        706.752 x        2.87:1
+                                            246.528
 south strip     0                  0        706.752 x 5.184  PHY port buffers, ``phy_clkN`` buffers, the
                                                              ``core_clk`` entry buffer and trunk repeaters
 partitions      0, 179.136,        5.184    168.768 square   10.368 um plain channels between them
                 358.272, 537.408
-north band      0                  173.952  706.752 x 60.48  lane logic, steering, crossbar, result stages,
+north band      0                  173.952  706.752 x 72.58  lane logic, steering, crossbar, result stages,
                                                              reorder buffers
 =============== ================== ======== ================ ==============================================
 
@@ -241,11 +241,22 @@ PHY-domain logic fill the south third under the ``dfi_`` pins.
 In the north band each lane has one group of five reorder SRAMs against
 the north edge, lane 0's in the west half and lane 1's in the east half,
 clear of the center. Every signal pin of these SRAMs is on M4 along one
-33.6 um side, so each group is arranged with its pin sides facing logic
-channels of about 10 um, and the lane's crossbar and reorder logic sit
-at those pins. The lane ports are on the north edge above their group.
-Four result buses of about 280 bits cross the center of the band, so the
-band is 60 um tall to give them M4 and M6 tracks.
+33.6 um side. Each group is spread along the north edge in two
+back-to-back pairs one bump column (50 um) apart, with the fifth SRAM
+facing the nearer pair, so that every pin side faces at least 33 um of
+open band. The lane's crossbar and reorder logic sit at those pins, and
+the lane ports are on the north edge above their group. The core's M5
+straps stop 2 um short of every reorder SRAM, so that their via stacks
+to the rails leave the pins room.
+
+Four result buses of about 280 bits cross the center of the band, and
+each lane's crossbar gathers four of them under its SRAM group. The band
+is 72.576 um tall. The first global routes of the top decided both
+sizes. A band of 60.48 um with the five SRAMs of a group 10 um apart
+overflowed 79,270 gcell edges, almost all horizontal and under the two
+groups. A band of 72.576 um brought that to 21,064, and spreading the
+groups to 11,929, which detailed routing cleared except at pins that a
+supply strap hemmed in. The outline is therefore 2.87:1 rather than 3:1.
 
 The partitions route M1 to M6. The top routes M2 to M7 in the band and
 the strip, and only M7 over the partitions. M8 and M9 carry power.

@@ -377,3 +377,6 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
 }
 close $report
 puts "scan_stitch: [dict size $chain_order] chains written to $report_file"
+
+# Connect the supply pins of the new buffers
+global_connect

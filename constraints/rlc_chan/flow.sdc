@@ -4,10 +4,9 @@
 create_clock -name core_clk -period 900 [get_ports core_clk]
 create_clock -name phy_clk -period 1876 [get_ports phy_clk]
 
-# Leave scan_en free, so that placement buffers its net and hold repair covers the
-# shift paths into the scan inputs. The sign-off modes hold it at 0 or 1.
-# Hold test_mode at 0, so that the logic takes its resets from the synchronizers
-set_case_analysis 0 [get_ports test_mode]
+# Leave scan_en and test_mode free, so that placement buffers their nets, hold repair covers the
+# shift paths into the scan inputs, and setup repair covers the reset pins' paths that test_mode
+# opens in the shift mode. The sign-off modes hold both at 0 or 1.
 
 # Time the PHY port from the phy_clk pin edge, where the PHY launches and captures
 set phy_from_pin 1

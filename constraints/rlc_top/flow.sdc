@@ -7,10 +7,9 @@ create_clock -name phy_clk1 -period 1876 [get_ports phy_clk1]
 create_clock -name phy_clk2 -period 1876 [get_ports phy_clk2]
 create_clock -name phy_clk3 -period 1876 [get_ports phy_clk3]
 
-# Leave scan_en free, so that placement buffers its net and hold repair covers the
-# shift paths into the scan inputs. The sign-off modes hold it at 0 or 1.
-# Hold test_mode at 0, so that the logic takes its resets from the synchronizers
-set_case_analysis 0 [get_ports test_mode]
+# Leave scan_en and test_mode free, so that placement buffers their nets, hold repair covers the
+# shift paths into the scan inputs, and setup repair covers the reset pins' paths that test_mode
+# opens in the shift mode. The sign-off modes hold both at 0 or 1.
 
 # Scan ports carry no data in this mode, but the scan inputs of the flops stay timed.
 # The partitions take 300 ps at their own pins, which leaves 200 ps for the route here.

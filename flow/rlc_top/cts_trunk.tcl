@@ -28,19 +28,19 @@ proc trunk_buffer {net_name cell x y name} {
 # Lay the core_clk trunk
 # The trunk runs east in the south strip from the pin to the channel between partitions 1 and 2,
 # north in that channel, and ends at a root buffer in the middle of the band. Stops are about
-# 90 um apart in the strip and 60 um apart in the channel, where the wire is narrower.
+# 90 um apart in the strip. The channels have no rows, so the 169 um up the channel is one wire
+# from the last strip stop to a stop at the band's south edge.
 set trunk_cell BUFx16f_ASAP7_75t_L
 set strip_middle [expr {$::env(STRIP_HEIGHT) / 2}]
 set channel_middle [expr {2 * $::env(CHAN_PITCH) - ($::env(CHAN_PITCH) - $::env(CHAN_SIDE)) / 2}]
+set band_bottom [expr {$::env(STRIP_HEIGHT) + $::env(CHAN_SIDE) + 0.5}]
 set band_middle [expr {$::env(STRIP_HEIGHT) + $::env(CHAN_SIDE) + $::env(BAND_HEIGHT) / 2}]
 set stops [list \
   [list [expr {$channel_middle / 4}] $strip_middle] \
   [list [expr {$channel_middle / 2}] $strip_middle] \
   [list [expr {3 * $channel_middle / 4}] $strip_middle] \
   [list $channel_middle $strip_middle] \
-  [list $channel_middle 60] \
-  [list $channel_middle 118] \
-  [list $channel_middle [expr {$::env(STRIP_HEIGHT) + $::env(CHAN_SIDE)}]] \
+  [list $channel_middle $band_bottom] \
   [list $channel_middle $band_middle]]
 set trunk_cells {}
 set net_name core_clk
@@ -82,18 +82,40 @@ foreach index {0 1 2 3} {
   set_dont_touch [get_cells [$inst getName]]
 }
 
-# List the nets that the tree builder takes
-# The root net gets the balanced tree. Each clock gate's output net is listed too, since only
-# listed nets get a tree of their own.
-set tree_nets [list $root_net]
-foreach iterm [[$block findNet $root_net] getITerms] {
-  set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
-    }
+# Move each reorder SRAM's clock gate to its clock pins, and buffer them
+# The gate's net gets no tree of its own, so the gate must stand at the pins: placed by the
+# enable's logic, an ICGx1 drove up to 100 um of wire with a slew of 750 ps, and at the pins
+# still 460 ps into the two clock pins. A buffer at the pins drives them, and the tree counts
+# its delay and the gate's when it balances the SRAM against the registers. Detailed placement
+# after the tree legalizes both.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
   }
+  set clock_pin [$inst findITerm wclk]
+  set gate [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set pin_box [$clock_pin getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$inst getOrient] eq "R0"} {
+    set gate_x [expr {[$pin_box xMin] - [[$gate getMaster] getWidth] - [ord::microns_to_dbu 1.0]}]
+  } else {
+    set gate_x [expr {[$pin_box xMax] + [ord::microns_to_dbu 1.0]}]
+  }
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
+  set buffer [trunk_buffer [[$clock_pin getNet] getName] BUFx6f_ASAP7_75t_L \
+    [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $pin_y] [string map {. _} [$inst getName]]_clock_buffer]
+  set_dont_touch [get_cells [$buffer getName]]
+  incr moved
 }
-puts "The tree builder takes [llength $tree_nets] nets"
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+puts "Moved and buffered $moved clock gates at their SRAMs' clock pins"
+
+# Hand the root net to the tree builder
+# Each clock gate drives one reorder SRAM, so its net needs no tree. Left off the list, the gate
+# is balanced with the time behind it counted, which puts the SRAM's clock pin at the latency of
+# the registers that feed it.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [list $root_net]]]

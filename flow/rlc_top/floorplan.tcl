@@ -33,3 +33,32 @@ puts [format "Floorplan: strip and band %.0f um2, cells and SRAMs %.0f um2, util
 
 # Swap in scan flops
 source $::env(PROJECT_DIR)/flow/scan_swap.tcl
+
+# Hold the far result stages at the middle of the band
+# The register stage between a partition and the crossbar of the far lane stands near the
+# middle of the 270 to 450 um between the partition's north pins and the lane's SRAM group, so
+# that both halves fit in a cycle. Left to the placer, the stage of partition 0 for lane 1 sat
+# at the lane and missed setup by 137 ps on the partition side. Two stages have nearly the
+# same middle, so each pair of regions sits side by side, each 24 um wide, and the regions take
+# the scan flops, so they follow the swap.
+set band_bottom [expr {$strip + $side}]
+set width [ord::dbu_to_microns [$die dx]]
+foreach {partition lane side_offset} {0 1 -13 2 0 13 1 1 -13 3 0 13} {
+  set pin_x [expr {$partition * $pitch + $side / 2}]
+  set lane_x [expr {$lane == 0 ? $width / 4 : 3 * $width / 4}]
+  set middle [expr {($pin_x + $lane_x) / 2 + $side_offset}]
+  set name result_chan${partition}_lane${lane}
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu [expr {$middle - 12}]] [ord::microns_to_dbu [expr {$band_bottom + 1}]] \
+    [ord::microns_to_dbu [expr {$middle + 12}]] [ord::microns_to_dbu [expr {$band_bottom + 31}]]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_result_chan${partition}_lane${lane}.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "Region %s at x %.0f um: %d cells" $name $middle $members]
+}

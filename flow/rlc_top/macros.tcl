@@ -25,27 +25,32 @@ foreach name $partitions {
 }
 
 # Place one reorder group
-# A side of pins holds about 150 signals on M4, which escape on M3 and M5 within about 12 um, so
-# two pin sides that face each other need about 25 um between them. Channels of 10 um between
-# facing pins overflowed at the first detailed route. The group is therefore spread along the
-# north edge in back-to-back pairs one bump column (50 um) apart, with every pin side facing at
-# least 33 um of open band, and the fifth SRAM faces the nearer pair. The east group is the
-# mirror image.
+# The group is spread along the north edge in back-to-back pairs one bump column (50 um) apart,
+# and the fifth SRAM faces the nearer pair, so that every pin side faces at least 33 um of open
+# band. With the five SRAMs 10 um apart the global route overflowed under the group, twice as
+# much as with this spread. The east group is the mirror image.
+# Every SRAM stands at the same phase of the M5 tracks, 0.030 um past a multiple of their
+# 0.048 um pitch, which is the phase of two SRAMs that routed clean. Two SRAMs at other phases
+# left 560 corner-spacing faults between their signal pins' access wires and their own M4
+# supply pins.
 proc place_reorder_group {names center top mirrored} {
-  set sram_width 8.36
-  set pitch 50.0
+  set pitch_m5 0.048
+  set phase 0.030
+  set sram_step [expr {ceil(8.36 / $pitch_m5) * $pitch_m5}]
+  set pitch [expr {round(50.0 / $pitch_m5) * $pitch_m5}]
+  set center [expr {$phase + round(($center - $phase) / $pitch_m5) * $pitch_m5}]
   set y [expr {floor(($top - 1.08 - 33.6) / 0.27) * 0.27}]
-  set offsets [list [expr {-$pitch - $sram_width}] [expr {-$pitch}] [expr {-$sram_width}] 0 [expr {$pitch - $sram_width / 2}]]
+  set offsets [list [expr {-$pitch - $sram_step}] [expr {-$pitch}] [expr {-$sram_step}] 0 \
+    [expr {$pitch - round($sram_step / 2 / $pitch_m5) * $pitch_m5}]]
   set facing {R0 MY R0 MY R0}
   foreach name $names offset $offsets orient $facing {
     if {$mirrored} {
-      set x [expr {$center - $offset - $sram_width}]
+      set x [expr {$center - $offset - $sram_step}]
       set orient [expr {$orient eq "R0" ? "MY" : "R0"}]
     } else {
       set x [expr {$center + $offset}]
     }
-    set x [expr {floor($x / 0.054) * 0.054}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    place_macro -macro_name $name -location [list [format %.3f $x] $y] -orientation $orient -exact
   }
 }
 
