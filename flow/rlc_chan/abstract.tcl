@@ -7,6 +7,14 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Write nominal views
+# The top's constraints derate the partition's arcs like any cell's, so the views leave out the
+# partition's own 5% derates, which would count twice there. The SRAMs keep their 10%.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+
 # Time the partition as built
 # A routed partition is extracted and timed with its clock tree. A placed one, for a trial of
 # the top only, is timed on estimated wires with ideal clocks.
