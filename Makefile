@@ -178,3 +178,18 @@ ci-flow: final pictures
 ci:
 	scripts/ci.sh
 
+
+# Sign-off: both levels from their layouts, then the project's own checks
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS = "signoff run signoff/rlc_chan.toml -j 4" "signoff run signoff/rlc_top.toml -j 4" \
+  "$(MAKE) checks" "$(MAKE) clock-checks" "$(MAKE) flat-timing" "$(MAKE) scan-sim" \
+  "$(MAKE) eqcheck" "$(MAKE) fourstate" "$(MAKE) ir-sources-check"
+.PHONY: signoff
+signoff: final pictures
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $$step || { failed=$$((failed + 1)); echo "=== FAIL: $$step"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0

@@ -38,3 +38,10 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 2026-12-24_window_depth_56,d4e33b3,synth,3.0,not recorded,not run,not run,not run,17181,89530
 2026-12-24_rlc_chan_place,d356864,place,35.4,0.0,-10.3,not run,not run,17823,96877
 2026-12-24_rlc_top_place,d356864,place,59.1,0.0,3.5,not run,not run,9522,58611
+2026-12-24_rlc_chan_route_1,f73a6b3,final,22.6,0.0,3.8,0,0,19628,115143
+2026-12-24_rlc_chan_route_3,83c77b2,final,33.4,0.0,10.0,0,0,19779,117240
+2026-12-24_rlc_top_route_1,uncommitted,global route,not run,not run,not run,79270,not run,not recorded,not recorded
+2026-12-24_rlc_top_route_3,uncommitted,detailed route,not recorded,not recorded,not recorded,20226,745,not recorded,not recorded
+2026-12-24_rlc_top_route_8,uncommitted,global route,not run,not run,not run,11929,not run,not recorded,not recorded
+2026-12-24_rlc_top_route_12,uncommitted,routed repair,-147.8,-59042.4,-2.9,11929,561,11426,82115
+2026-12-24_rlc_top_route_16,83c77b2,routed repair,-104.3,-25470.1,10.2,not recorded,0,11383,82032
