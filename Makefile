@@ -139,9 +139,9 @@ build/$(1)/final/figures.txt: build/$(1)/final/$(1).def flow/report.tcl
 	REPORT_DIR=$$(abspath $$(@D)) REPORT_STAGE=6_final REPORT_WIRES=extraction \
 	  $$(call flow_script,flow/$(1)/config.mk,build/$(1)/orfs,$$($(1)_FLOW_SDC),flow/report.tcl,6_report_own)
 
-build/$(1)/pictures/$(1).png: build/$(1)/place/$(1).def
+build/$(1)/pictures/$(1).png: build/$(1)/final/$(1).def flow/picture.tcl
 	@mkdir -p $$(@D)
-	$$(call picture,flow/picture.tcl,$$<,$$(abspath $$($(1)_LEFS)),$$@)
+	PICTURE_WIRES=1 $$(call picture,flow/picture.tcl,$$<,$$(abspath $$($(1)_LEFS)),$$@)
 endef
 
 $(eval $(call level,rlc_chan,chan))
