@@ -10,7 +10,7 @@ you what the chip around the block must provide.
 Placement and pins
 ------------------
 
-The block is about 534 x 191 um. The request and result lanes are on
+The block is 706.752 x 246.528 um. The request and result lanes are on
 the north edge, lane 0 in the west half and lane 1 in the east half.
 Each channel's ``dfiN_`` port and its ``phy_clkN`` pin are on the south
 edge under partition N, so place the block with its south edge toward

@@ -196,6 +196,17 @@ table states that cap. The reorder SRAMs are clocked from the register
 tree's leaves at the latency of the registers that feed them, to keep
 their hold repair small.
 
+The trunk has four BUFx16f stops about 88 um apart in the strip. The
+channels have no rows, so the trunk climbs the middle channel as one
+wire to a stop at the band's south edge, and the root buffer stands at
+the band's center. Only the root net goes to the tree builder. Each
+reorder SRAM's clock gate stands at the SRAM's clock pins with a BUFx6f
+after it, and the tree builder counts the delay of both when it
+balances the SRAM pins against the registers. The partition pins are
+balanced against each partition's insertion from its timing view, which
+is written without the partition's own derates because the top's
+constraints derate the view's arcs like any cell's.
+
 Each ``phy_clk`` tree serves only the PHY-domain registers in the
 partition's south third. At the top each ``phy_clkN`` port gets one
 buffer in the south strip.
