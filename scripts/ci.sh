@@ -63,6 +63,10 @@ done
 step routed python3 scripts/check_flow.py \
     rlc_chan=build/rlc_chan/final/figures.txt rlc_top=build/rlc_top/final/figures.txt
 
+# See the project's own checks fail on their bad inputs
+step routed_cases python3 tests/cases/check_flow_cases.py
+step ir_sources_cases make ir-sources-cases
+
 # Hold each level's constraints and taps to the limits
 step early_chan verdict "$out/early_chan.txt" \
     signoff run signoff/rlc_chan.toml --early build/rlc_chan/place/rlc_chan.def --out build/ci/signoff/rlc_chan.early
