@@ -3,6 +3,8 @@
 include tools/tools.mk
 include scripts/scan.mk
 include scripts/power.mk
+include scripts/flat.mk
+
 include tools/fourstate.mk
 include flow/common.mk
 include model/murphi/model.mk
@@ -177,7 +179,6 @@ FORCE:
 ci-flow: final pictures
 ci:
 	scripts/ci.sh
-
 
 # Sign-off: both levels from their layouts, then the project's own checks
 # Every step runs, and the target fails if any of them failed.
