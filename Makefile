@@ -4,7 +4,7 @@ include tools/tools.mk
 include scripts/scan.mk
 include scripts/power.mk
 include scripts/flat.mk
-
+include scripts/clock.mk
 include tools/fourstate.mk
 include flow/common.mk
 include model/murphi/model.mk
