@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)/place.tcl
 export SCAN_CHAINS_CORE = 0 1 2 3
 export SCAN_CHAIN_REPORT = $(LEVEL_DIR)/place/scan_chains.rpt
 

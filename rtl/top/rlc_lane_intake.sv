@@ -51,20 +51,19 @@ module rlc_lane_intake
   localparam logic [3:0] OPCODE_CFG_READ = 4'd4;
 
   logic                 ready_q;
+  logic                 ready_release_q;
+  logic                 accepted_q;
   logic [2:0]           data_remaining_q;
   logic [SLOT_BITS-1:0] allocate_slot_q;
   logic [SLOT_BITS:0]   in_flight_q;
-  logic [1:0]           update_channel_q;
 
   logic                 main_valid_q;
   logic [FLIT_BITS-1:0] main_flit_q;
-  logic [SLOT_BITS-1:0] main_slot_q;
   logic                 main_header_q;
   logic [1:0]           main_number_q;
 
   logic                 skid_valid_q;
   logic [FLIT_BITS-1:0] skid_flit_q;
-  logic [SLOT_BITS-1:0] skid_slot_q;
   logic                 skid_header_q;
   logic [1:0]           skid_number_q;
 
@@ -74,37 +73,43 @@ module rlc_lane_intake
   logic [FLIT_BITS-1:0]  update_flit_q [3];
 
   // Accept flits
-  logic                 accept;
-  logic                 accept_header;
-  logic [1:0]           accept_number;
-  logic [2:0]           data_remaining_next;
-  logic [SLOT_BITS:0]   in_flight_next;
+  logic accept;
 
-  assign req_ready = ready_q;
-  assign accept = req_valid & ready_q;
-  assign accept_header = data_remaining_q == 3'd0;
-  assign accept_number = 2'(3'd4 - data_remaining_q);
+  assign req_ready = slot_release ? ready_release_q : ready_q;
+  assign accept = req_valid & req_ready;
+
+  // Place the offered flit in its packet
+  // The count of data flits still to come is brought up to date a cycle late, from the flit
+  // that the lane accepted in the cycle before, which stands in the skid register if that is
+  // full and else in the main register. So the lane's valid and data reach no count.
+  logic [3:0] newest_opcode;
+  logic [2:0] data_remaining;
+  logic       offered_header;
+  logic [1:0] offered_number;
+
+  assign newest_opcode = skid_valid_q ? skid_flit_q[63:60] : main_flit_q[63:60];
 
   always_comb begin
-    data_remaining_next = data_remaining_q;
-    if (accept) begin
-      if (!accept_header) begin
-        data_remaining_next = data_remaining_q - 3'd1;
-      end else if (req_data[63:60] == OPCODE_UPDATE) begin
-        data_remaining_next = 3'd4;
+    data_remaining = data_remaining_q;
+    if (accepted_q) begin
+      if (data_remaining_q != 3'd0) begin
+        data_remaining = data_remaining_q - 3'd1;
+      end else if (newest_opcode == OPCODE_UPDATE) begin
+        data_remaining = 3'd4;
       end
     end
   end
 
-  // Count slots
-  // A release comes late in the cycle from the result lane's ready, so it only selects
-  // between counts and checks that are ready before it.
-  logic [SLOT_BITS:0] in_flight_kept;
-  logic               slot_room;
+  assign offered_header = data_remaining == 3'd0;
+  assign offered_number = 2'(3'd4 - data_remaining);
 
-  assign in_flight_kept = in_flight_q + {{SLOT_BITS{1'b0}}, accept & accept_header};
-  assign in_flight_next = slot_release ? in_flight_kept - 1'b1 : in_flight_kept;
-  assign slot_room = slot_release ? (in_flight_kept != (SLOT_BITS + 1)'(SLOTS + 1)) : (in_flight_kept != (SLOT_BITS + 1)'(SLOTS));
+  // Count slots
+  // Headers are counted a cycle after their accept, and releases a cycle after their transfer.
+  logic               accepted_header;
+  logic [SLOT_BITS:0] in_flight_next;
+
+  assign accepted_header = accepted_q & (data_remaining_q == 3'd0);
+  assign in_flight_next = in_flight_q + {{SLOT_BITS{1'b0}}, accepted_header} - {{SLOT_BITS{1'b0}}, slot_release};
 
   // Decode main flit
   logic [3:0]            opcode;
@@ -185,7 +190,7 @@ module rlc_lane_intake
   assign push_index = is_update_last ? update_index_q[INDEX_BITS-1:2] : index[INDEX_BITS-1:2];
   assign push_register = address[3:0];
   assign push_tag = is_update_last ? update_tag_q : tag;
-  assign push_slot = is_update_last ? update_slot_q : main_slot_q;
+  assign push_slot = is_update_last ? update_slot_q : allocate_slot_q;
   assign push_data = is_update_last ? {main_flit_q, update_flit_q[2], update_flit_q[1], update_flit_q[0]} : {{(ENTRY_BITS - 32){1'b0}}, write_data};
 
   always_comb begin
@@ -217,7 +222,7 @@ module rlc_lane_intake
   always_ff @(posedge clk) begin
     if (handoff & is_update_header) begin
       update_tag_q <= tag;
-      update_slot_q <= main_slot_q;
+      update_slot_q <= allocate_slot_q;
       update_index_q <= index;
     end
     if (handoff & is_update_data) begin
@@ -226,30 +231,28 @@ module rlc_lane_intake
   end
 
   // Advance input and skid registers
+  // The main register loads whenever it is free and the skid register whenever it is empty,
+  // even with nothing to load, so that the lane's valid reaches only the valid bits.
   logic main_free;
-  logic skid_valid_next;
 
   assign main_free = !main_valid_q | handoff;
-  assign skid_valid_next = skid_valid_q ? !main_free : accept & !main_free;
 
   always_ff @(posedge clk) begin
     if (main_free) begin
       if (skid_valid_q) begin
         main_flit_q <= skid_flit_q;
-        main_slot_q <= skid_slot_q;
         main_header_q <= skid_header_q;
         main_number_q <= skid_number_q;
-      end else if (accept) begin
+      end else begin
         main_flit_q <= req_data;
-        main_slot_q <= allocate_slot_q;
-        main_header_q <= accept_header;
-        main_number_q <= accept_number;
+        main_header_q <= offered_header;
+        main_number_q <= offered_number;
       end
-    end else if (accept) begin
+    end
+    if (!skid_valid_q) begin
       skid_flit_q <= req_data;
-      skid_slot_q <= allocate_slot_q;
-      skid_header_q <= accept_header;
-      skid_number_q <= accept_number;
+      skid_header_q <= offered_header;
+      skid_number_q <= offered_number;
     end
   end
 
@@ -257,36 +260,61 @@ module rlc_lane_intake
   // The lane takes an update's last flit only with a shadow credit in hand, so that no lookup
   // is accepted behind an update that waits. Only this update can spend the lane's credits of
   // its channel before it leaves, because the update before it has already left the intake.
-  logic credit_wait;
+  // Its header has left the main register before its third data flit can be offered, so the
+  // channel comes from the held index.
+  logic credit_held;
 
-  assign credit_wait = (data_remaining_next == 3'd1) & !credit_space[update_channel_q];
+  assign credit_held = credit_space[update_index_q[1:0]];
 
-  always_ff @(posedge clk) begin
-    if (accept & accept_header) begin
-      update_channel_q <= req_data[1:0];
-    end
-  end
+  // Work out ready for the next cycle
+  // A slot comes back a cycle after its result's transfer, so ready is kept for both cases of
+  // a release in the next cycle, and the registered release picks one. The lane's valid
+  // arrives late in the cycle and only selects between the values for an accept and for none.
+  // After an accepted header the next flit is taken to be a header as well, because its
+  // opcode is not looked at here, so ready drops for a cycle after an update's header that
+  // takes the last slot.
+  logic below_full;
+  logic below_last;
+  logic room_if_accept;
+  logic room_if_idle;
+  logic ready_if_accept;
+  logic ready_if_idle;
+  logic release_ready_if_accept;
+  logic release_ready_if_idle;
+
+  assign below_full = in_flight_next != (SLOT_BITS + 1)'(SLOTS);
+  assign below_last = in_flight_next < (SLOT_BITS + 1)'(SLOTS - 1);
+  assign room_if_accept = main_free & ((data_remaining != 3'd2) | credit_held);
+  assign room_if_idle = (!skid_valid_q | main_free) & ((data_remaining != 3'd1) | credit_held);
+  assign ready_if_accept = room_if_accept & (offered_header ? below_last : ((data_remaining != 3'd1) | below_full));
+  assign ready_if_idle = room_if_idle & (!offered_header | below_full);
+  assign release_ready_if_accept = room_if_accept & (!offered_header | below_full);
+  assign release_ready_if_idle = room_if_idle;
 
   // Update lane state
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
+      ready_release_q <= 1'b0;
+      accepted_q <= 1'b0;
       data_remaining_q <= '0;
       allocate_slot_q <= '0;
       in_flight_q <= '0;
       main_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      ready_q <= !skid_valid_next & !credit_wait & ((data_remaining_next != 3'd0) | slot_room);
-      data_remaining_q <= data_remaining_next;
-      if (accept & accept_header) begin
+      ready_q <= accept ? ready_if_accept : ready_if_idle;
+      ready_release_q <= accept ? release_ready_if_accept : release_ready_if_idle;
+      accepted_q <= accept;
+      data_remaining_q <= data_remaining;
+      if (handoff & main_header_q) begin
         allocate_slot_q <= allocate_slot_q + 1'b1;
       end
       in_flight_q <= in_flight_next;
       if (main_free) begin
         main_valid_q <= skid_valid_q | accept;
       end
-      skid_valid_q <= skid_valid_next;
+      skid_valid_q <= !main_free & (skid_valid_q | accept);
     end
   end
 

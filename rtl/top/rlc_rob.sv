@@ -54,6 +54,11 @@ module rlc_rob
   logic [ENTRY_BITS-1:0]  out_data_q;
   logic [TAG_BITS-1:0]    out_tag_q;
   logic [STATUS_BITS-1:0] out_status_q;
+  logic                   skid_valid_q;
+  logic [ENTRY_BITS-1:0]  skid_data_q;
+  logic [TAG_BITS-1:0]    skid_tag_q;
+  logic [STATUS_BITS-1:0] skid_status_q;
+  logic                   release_q;
 
   logic                   local_valid_q;
   logic [SLOT_BITS-1:0]   local_slot_q;
@@ -63,39 +68,30 @@ module rlc_rob
   logic                   local_turn_q;
 
   // Release the head result
-  // The slot after a bypassed head is read in the same cycle, so that a run of stored results
-  // follows the head without a gap. A head result that finds the bank output busy waits one
-  // cycle for the bypass, which releases it a cycle sooner than a write and a read would.
-  logic out_free;
+  // A result enters the output stage whenever the skid register is empty, so that no decision
+  // here waits for the result lane's ready. The slot after a bypassed head is read in the same
+  // cycle, so that a run of stored results follows the head without a gap. A head result that
+  // finds the bank output busy waits one cycle for the bypass, which releases it a cycle sooner
+  // than a write and a read would.
+  logic room;
   logic head_arriving;
   logic bypass;
+  logic read_moves;
   logic read_head;
   logic read_ahead;
   logic read_issue;
   logic [SLOT_BITS-1:0] read_slot;
-  logic read_to_out;
+  logic enter;
 
-  assign out_free = !out_valid_q | res_ready;
+  assign room = !skid_valid_q;
   assign head_arriving = head_valid | arrival_head;
-  assign bypass = head_arriving & !read_valid_q & out_free;
-  assign read_head = written_q[read_slot_q] & (!read_valid_q | out_free);
+  assign bypass = head_arriving & !read_valid_q & room;
+  assign read_moves = read_valid_q & room;
+  assign read_head = written_q[read_slot_q] & (!read_valid_q | room);
   assign read_ahead = bypass & written_q[next_slot_q];
   assign read_issue = read_head | read_ahead;
   assign read_slot = head_arriving ? next_slot_q : read_slot_q;
-  assign read_to_out = read_valid_q & out_free;
-
-  // Step the read slot
-  // The result lane's ready comes late in the cycle, so it only selects between the steps
-  // worked out for a free and a busy output register.
-  logic       bypass_if_free;
-  logic [1:0] step_if_free;
-  logic [1:0] step_if_busy;
-  logic [1:0] step;
-
-  assign bypass_if_free = head_arriving & !read_valid_q;
-  assign step_if_free = (bypass_if_free & written_q[next_slot_q]) ? 2'd2 : {1'b0, written_q[read_slot_q] | bypass_if_free};
-  assign step_if_busy = {1'b0, written_q[read_slot_q] & !read_valid_q};
-  assign step = out_free ? step_if_free : step_if_busy;
+  assign enter = bypass | read_moves;
 
   // Share the write port
   // A result for the head slot bypasses the banks and never waits for the write port, so
@@ -188,24 +184,52 @@ module rlc_rob
     end
   end
 
-  // Load output register
-  // The register loads whenever it is free, even with nothing to load, so that an arriving
-  // head's slot compare reaches only the data select and not the load enable as well.
+  // Pick the entering result
+  logic [ENTRY_BITS-1:0]  enter_data;
+  logic [TAG_BITS-1:0]    enter_tag;
+  logic [STATUS_BITS-1:0] enter_status;
+
+  always_comb begin
+    if (read_valid_q) begin
+      enter_data = read_data;
+      enter_tag = read_word4[TAG_BITS-1:0];
+      enter_status = read_word4[TAG_BITS +: STATUS_BITS];
+    end else if (head_valid) begin
+      enter_data = head_data;
+      enter_tag = head_tag;
+      enter_status = head_status;
+    end else begin
+      enter_data = arrival_data;
+      enter_tag = arrival_tag;
+      enter_status = arrival_status;
+    end
+  end
+
+  // Load output and skid registers
+  // Each register loads whenever it is free, even with nothing to load, so that an arriving
+  // head's slot compare reaches only the data select and not the load enable as well. The
+  // result lane's ready arrives late in the cycle and reaches only the output register's load
+  // and the valid bits.
+  logic out_free;
+
+  assign out_free = !out_valid_q | res_ready;
+
   always_ff @(posedge clk) begin
     if (out_free) begin
-      if (read_valid_q) begin
-        out_data_q <= read_data;
-        out_tag_q <= read_word4[TAG_BITS-1:0];
-        out_status_q <= read_word4[TAG_BITS +: STATUS_BITS];
-      end else if (head_valid) begin
-        out_data_q <= head_data;
-        out_tag_q <= head_tag;
-        out_status_q <= head_status;
+      if (skid_valid_q) begin
+        out_data_q <= skid_data_q;
+        out_tag_q <= skid_tag_q;
+        out_status_q <= skid_status_q;
       end else begin
-        out_data_q <= arrival_data;
-        out_tag_q <= arrival_tag;
-        out_status_q <= arrival_status;
+        out_data_q <= enter_data;
+        out_tag_q <= enter_tag;
+        out_status_q <= enter_status;
       end
+    end
+    if (!skid_valid_q) begin
+      skid_data_q <= enter_data;
+      skid_tag_q <= enter_tag;
+      skid_status_q <= enter_status;
     end
   end
 
@@ -217,6 +241,8 @@ module rlc_rob
       next_slot_q <= SLOT_BITS'(1);
       read_valid_q <= 1'b0;
       out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      release_q <= 1'b0;
       local_valid_q <= 1'b0;
       local_turn_q <= 1'b1;
     end else begin
@@ -227,15 +253,17 @@ module rlc_rob
           written_q[slot] <= 1'b0;
         end
       end
-      if (step == 2'd2) begin
+      if (read_ahead) begin
         read_slot_q <= next_slot_q + 1'b1;
         next_slot_q <= next_slot_q + SLOT_BITS'(2);
-      end else if (step == 2'd1) begin
+      end else if (bypass | read_head) begin
         read_slot_q <= next_slot_q;
         next_slot_q <= next_slot_q + 1'b1;
       end
-      read_valid_q <= read_issue | (read_valid_q & !out_free);
-      out_valid_q <= bypass | read_to_out | (out_valid_q & !res_ready);
+      read_valid_q <= read_issue | (read_valid_q & !room);
+      out_valid_q <= skid_valid_q | enter | (out_valid_q & !res_ready);
+      skid_valid_q <= out_valid_q & !res_ready & (skid_valid_q | enter);
+      release_q <= out_valid_q & res_ready;
       if (local_ready) begin
         local_valid_q <= local_valid;
       end
@@ -243,12 +271,17 @@ module rlc_rob
     end
   end
 
+  // Drive crossbar and result lane
   assign head_bypass = bypass;
   assign head_slot = read_slot_q;
-  assign slot_release = out_valid_q & res_ready;
   assign res_valid = out_valid_q;
   assign res_data = out_data_q;
   assign res_tag = out_tag_q;
   assign res_status = out_status_q;
+
+  // Release a slot a cycle after its transfer
+  // The lane's slot count then takes the release from a register and not from the result
+  // lane's ready, and it only counts the slot as busy for one cycle more.
+  assign slot_release = release_q;
 
 endmodule
