@@ -35,14 +35,15 @@ override.
 Data flow
 ---------
 
-A request flit enters a lane's input register. The lane intake decodes
-the header, collects the five flits of an update, allocates a reorder
-slot and hands the packet to steering. Steering keeps eight queues, one
-for each lane and channel, so a lane stalls only when its own queue for
-the target channel is full. Each partition's ``rq_`` port takes its two
-queues in turn. Updates and configuration writes are acknowledged when
-their steering queue accepts them, because every later packet of the
-lane to that channel follows them in order.
+A request flit enters a lane's input register, or the skid register
+behind it while the input register waits. The lane intake decodes the
+header in the input register, collects the five flits of an update,
+allocates a reorder slot and hands the packet to steering. Steering
+keeps eight queues, one for each lane and channel, so a lane stalls only
+when its own queue for the target channel is full. Each partition's
+``rq_`` port takes its two queues in turn. Updates and configuration
+writes are acknowledged when their steering queue accepts them, because
+every later packet of the lane to that channel follows them in order.
 
 In the partition, the intake writes update data into the write shadow
 and matches each lookup against the shadow's index tags. A hit is
@@ -57,7 +58,21 @@ for its lane on ``rs0_`` or ``rs1_``.
 
 At the top, one 4:1 crossbar for each lane takes the partitions'
 results, the lane's oldest first, into the lane's reorder buffer. The
-buffer releases results in acceptance order.
+buffer releases results in acceptance order into the lane's output
+register, with a skid register behind it.
+
+The budgets of the lane ports leave the block about half of the cycle,
+so a lane's valid and a result lane's ready pass only a few gates before
+a register. The valid loads only the valid bits of the input and skid
+registers and the lane's ready. The result lane's ready loads only the
+output register, the valid bits of the output and skid registers and
+the register that releases the result's slot. A result enters the
+output stage whenever the skid register is empty, and the intake
+decodes, allocates slots and counts from its own registers. The intake
+therefore sees a slot come back a cycle after the transfer of its
+result. It keeps its ready for both cases, and the registered release
+picks one, so that the lane accepts in the same cycles as if it saw the
+transfer at once.
 
 Sizes
 -----
@@ -329,3 +344,13 @@ static IR drop                   3% for each rail, 1% in a partition and 2% at t
 SLVT cells                       at most 28% of a level's cells
 partition utilization            62% at the floorplan
 ================================ =====================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``83b2ac5``, whose last change moved the lane
+ports' ready and valid off the top's deep logic after the first routed
+top missed setup on them. From that commit on, an RTL change needs a
+reason from a report, a review or a failing test, and the change and its
+reason are recorded in ``runs/``. The bench's coverage of lines and
+branches is checked in CI from the freeze on.

@@ -39,10 +39,10 @@ verdict() {
 
 # Check the lock, the design, the bench and the mutants at both levels, beside the flow
 step signoff_top_function verdict "$out/signoff_top_function.txt" \
-    signoff run signoff/rlc_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff/rlc_top &
+    signoff run signoff/rlc_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/signoff/rlc_top &
 top_job=$!
 step signoff_chan_function verdict "$out/signoff_chan_function.txt" \
-    signoff run signoff/rlc_chan.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff/rlc_chan &
+    signoff run signoff/rlc_chan.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff/rlc_chan &
 chan_job=$!
 
 # Build both levels at full size as far as the flow goes
