@@ -5,6 +5,7 @@ include scripts/scan.mk
 include scripts/power.mk
 include scripts/flat.mk
 include scripts/clock.mk
+include scripts/checks.mk
 include tools/fourstate.mk
 include flow/common.mk
 include model/murphi/model.mk

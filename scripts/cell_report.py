@@ -12,6 +12,10 @@ HOLD_NAME = re.compile(r"hold\d+$")
 VT_SUFFIX = re.compile(r"_(L|R|SL)$")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 BUFFER_MASTER = re.compile(r"(BUF|HB)")
+SCAN_MASTER = re.compile(r"^SDFH")
+HOLD_INSERTED = re.compile(r"Inserted (\d+) hold buffers")
+HOLD_REPAIRED = re.compile(r"Found \d+ endpoints with hold violations|No hold violations found")
+BUFFERS_REMOVED = re.compile(r"Removed (\d+) buffers")
 KINDS = ["logic", "buffer", "hold buffer", "tap", "fill", "decap", "macro"]
 FUNCTIONAL = ("logic", "buffer", "hold buffer")
 NETLIST_KEYWORDS = {
@@ -250,10 +254,8 @@ def classify(name, master, masters):
         return "decap"
     if "SPACER" in master_class or master.startswith("FILL"):
         return "fill"
-    if HOLD_NAME.match(name):
-        return "hold buffer"
     if BUFFER_MASTER.match(master):
-        return "buffer"
+        return "hold buffer" if HOLD_NAME.match(name) else "buffer"
     return "logic"
 
 
@@ -264,6 +266,7 @@ def count_level(instances, masters, path):
     missing = sorted({master for _, master in instances if master not in masters})
     if missing:
         raise ParseError(f"{path}: no LEF defines {len(missing)} of its masters, such as {' '.join(missing[:4])}")
+    synthesized_area = 0.0
     for name, master in instances:
         kind = classify(name, master, masters)
         counts[kind] += 1
@@ -272,32 +275,76 @@ def count_level(instances, masters, path):
             suffix = VT_SUFFIX.search(master)
             vt = VT_NAMES[suffix.group(1)] if suffix else "other"
             vts[vt] = vts.get(vt, 0) + 1
-    return counts, areas, vts
+
+        # Count a scan flop at the size of the flop it replaced
+        if kind in FUNCTIONAL or kind == "macro":
+            twin = SCAN_MASTER.sub("DFFHQN", master)
+            synthesized_area += masters[twin][2] if twin != master and twin in masters else masters[master][2]
+    return counts, areas, vts, synthesized_area
 
 
 def percent(part, whole):
     return 100.0 * part / whole if whole else 0.0
 
 
-def report_level(level, path, form, counts, areas, vts, core_area, args):
+class Output:
+    def __init__(self, path):
+        self.sink = open(path, "w") if path else None
+
+    def say(self, text=""):
+        print(text, flush=True)
+        if self.sink:
+            self.sink.write(text + "\n")
+            self.sink.flush()
+
+
+# Sum the hold buffers that the flow's logs report
+
+def read_hold_logs(paths):
+    inserted = 0
+    removed = 0
+    repairs = 0
+    for path in sorted(paths):
+        for line in open_text(path).splitlines():
+            if HOLD_REPAIRED.search(line):
+                repairs += 1
+            match = HOLD_INSERTED.search(line)
+            if match:
+                inserted += int(match.group(1))
+
+            # Count the buffers that repair removed after the first hold buffer
+            match = BUFFERS_REMOVED.search(line)
+            if match and inserted:
+                removed += int(match.group(1))
+    if repairs == 0:
+        raise ParseError(f"no hold repair in the {len(paths)} logs")
+    return inserted, removed, repairs
+
+
+def report_level(output, level, path, form, counts, areas, vts, synthesized_area, core_area, args):
+    say = output.say
     cells = sum(counts[kind] for kind in FUNCTIONAL)
     cell_area = sum(areas[kind] for kind in FUNCTIONAL)
     placed_area = cell_area + areas["tap"] + areas["macro"]
-    print(f"\nlevel {level}, {form} {path}")
-    print(f"  {'kind':<12} {'cells':>9} {'area_um2':>12}")
+    say(f"\nlevel {level}, {form} {path}")
+    say(f"  {'kind':<12} {'cells':>9} {'area_um2':>12}")
     for kind in KINDS:
-        print(f"  {kind:<12} {counts[kind]:>9} {areas[kind]:>12.1f}")
-    print(f"  {'cells':<12} {cells:>9} {cell_area:>12.1f}   logic, buffers and hold buffers")
-    print(f"  {'Vt':<12} {'cells':>9} {'share_pct':>12}")
+        say(f"  {kind:<12} {counts[kind]:>9} {areas[kind]:>12.1f}")
+    say(f"  {'cells':<12} {cells:>9} {cell_area:>12.1f}   logic, buffers and hold buffers")
+    say(f"  {'Vt':<12} {'cells':>9} {'share_pct':>12}")
     for vt in ("LVT", "RVT", "SLVT", "other"):
         if vt in vts or vt != "other":
-            print(f"  {vt:<12} {vts.get(vt, 0):>9} {percent(vts.get(vt, 0), cells):>12.1f}")
-    print(f"  hold buffers {percent(areas['hold buffer'], cell_area):.2f}% of the cell area")
+            say(f"  {vt:<12} {vts.get(vt, 0):>9} {percent(vts.get(vt, 0), cells):>12.1f}")
+    say(f"  hold buffers {percent(areas['hold buffer'], cell_area):.2f}% of the cell area")
+    utilizations = {}
     if core_area:
-        print(f"  core {core_area:.1f} um2, cells, taps and macros {placed_area:.1f} um2, "
-              f"utilization {percent(placed_area, core_area):.2f}%")
+        utilizations = {"placed": percent(placed_area, core_area), "synthesized": percent(synthesized_area, core_area)}
+        say(f"  core {core_area:.1f} um2, cells, taps and macros {placed_area:.1f} um2, "
+            f"utilization {utilizations['placed']:.2f}%")
+        say(f"  cells and macros with each scan flop at the size of the flop it replaced {synthesized_area:.1f} um2, "
+            f"utilization {utilizations['synthesized']:.2f}%")
     else:
-        print("  no core rows, so no utilization")
+        say("  no core rows, so no utilization")
 
     # Judge the targets
     if cells == 0:
@@ -309,22 +356,38 @@ def report_level(level, path, form, counts, areas, vts, core_area, args):
         results.append((f"SLVT {slvt:.1f}% of cells, at most {args.max_slvt_pct:g}%", slvt <= args.max_slvt_pct))
     if args.max_hold_pct is not None:
         results.append((f"hold buffers {hold:.2f}% of cell area, under {args.max_hold_pct:g}%", hold < args.max_hold_pct))
+    # Compare the hold buffers with those that hold repair inserted
+    # Setup repair after a hold repair may remove some of them. More missing than it removed
+    # means hold buffers under other names, which the share above leaves out.
+    if args.hold_log:
+        inserted, removed, repairs = read_hold_logs(args.hold_log)
+        found = counts["hold buffer"]
+        if found <= inserted:
+            gap = f"{inserted - found} removed or named otherwise, later repair removed {removed} buffers"
+            mean = areas["hold buffer"] / found if found else 0.0
+            say(f"  hold buffers {percent(areas['hold buffer'] + (inserted - found) * mean, cell_area):.2f}% "
+                f"of the cell area if every missing one stands under another name")
+        else:
+            gap = f"{found - inserted} more than inserted"
+        results.append((f"hold buffers named hold<N>: {found} in the layout, {inserted} inserted by "
+                        f"{repairs} hold repairs, {gap}", inserted - removed <= found <= inserted))
     if args.util_pct is not None:
         if not core_area:
             results.append((f"utilization unknown without core rows, target {args.util_pct:g}%", False))
         else:
-            utilization = percent(placed_area, core_area)
-            results.append((f"utilization {utilization:.2f}%, target {args.util_pct:g} +- {args.util_tol:g}%",
+            utilization = utilizations[args.util_basis]
+            results.append((f"utilization {utilization:.2f}% ({args.util_basis}), "
+                            f"target {args.util_pct:g} +- {args.util_tol:g}%",
                             abs(utilization - args.util_pct) <= args.util_tol))
     for text, ok in results:
-        print(f"cell_report: {level}: {text}: {'PASS' if ok else 'FAIL'}")
+        say(f"cell_report: {level}: {text}: {'PASS' if ok else 'FAIL'}")
     return sum(1 for _, ok in results if ok), sum(1 for _, ok in results if not ok)
 
 
 def main():
     parser = argparse.ArgumentParser(
         description="Cell counts, Vt shares, hold-buffer area and utilization of placed or routed DEF files "
-                    "and Verilog netlists, one level each. Hold buffers are instances named hold<N>, as the "
+                    "and Verilog netlists, one level each. Hold buffers are buffers named hold<N>, as the "
                     "router's hold repair names them. Exit 1 on a missed target, 2 on an input that can't be read.")
     parser.add_argument("inputs", nargs="+", metavar="FILE", help="DEF (.def, .def.gz) or Verilog netlist (.v)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -334,9 +397,16 @@ def main():
     parser.add_argument("--max-slvt-pct", type=float,
                         help="most SLVT cells, in percent of the cells other than taps, fill, decap and macros")
     parser.add_argument("--max-hold-pct", type=float, help="hold-buffer area under this percent of the cell area")
+    parser.add_argument("--hold-log", action="append", default=[],
+                        help="a log of a flow stage; the hold buffers that the logs report must be those named hold<N>")
     parser.add_argument("--util-pct", type=float, help="target utilization of the core, in percent")
     parser.add_argument("--util-tol", type=float, default=2.0, help="allowed distance from --util-pct (default 2)")
+    parser.add_argument("--util-basis", choices=["placed", "synthesized"], default="placed",
+                        help="placed: cells, taps and macros; synthesized: cells and macros with each scan flop at "
+                             "the size of the plain flop it replaced (default placed)")
+    parser.add_argument("--out", help="results file")
     args = parser.parse_args()
+    output = Output(args.out)
 
     try:
         # Read the libraries
@@ -345,15 +415,15 @@ def main():
             raise ParseError(f"no LEF file in {args.lef_dir}")
         masters = {}
         sites = {}
-        print(f"cell_report: reading {len(lefs)} LEF files", flush=True)
+        output.say(f"cell_report: reading {len(lefs)} LEF files")
         for lef in lefs:
             read_lef(lef, masters, sites)
-        print(f"cell_report: {len(masters)} masters, {len(sites)} sites", flush=True)
+        output.say(f"cell_report: {len(masters)} masters, {len(sites)} sites")
 
         # Report each level
         passed = failed = 0
         for path in args.inputs:
-            print(f"cell_report: reading {path}", flush=True)
+            output.say(f"cell_report: reading {path}")
             if re.search(r"\.def(\.gz)?$", path):
                 level, instances, core_area = read_def(path, sites)
                 form = "DEF"
@@ -362,15 +432,17 @@ def main():
                 form = "netlist"
             else:
                 raise ParseError(f"{path}: neither a DEF nor a Verilog netlist by its name")
-            counts, areas, vts = count_level(instances, masters, path)
-            level_passed, level_failed = report_level(level, path, form, counts, areas, vts, core_area, args)
+            counts, areas, vts, synthesized_area = count_level(instances, masters, path)
+            level_passed, level_failed = report_level(output, level, path, form, counts, areas, vts,
+                                                      synthesized_area, core_area, args)
             passed += level_passed
             failed += level_failed
     except ParseError as error:
-        print(f"cell_report: FAIL: {error}")
+        output.say(f"cell_report: FAIL: {error}")
         return 2
 
-    print(f"\ncell_report: {passed} passed, {failed} failed")
+    output.say(f"\ncell_report: {passed} passed, {failed} failed")
+    output.say(f"cell_report: {'PASS' if failed == 0 else 'FAIL'}")
     return 1 if failed else 0
 
 

@@ -28,6 +28,20 @@ step() {
     fi
 }
 
+# Pass a project check that fails only where signoff/pending lists its key, and fail a stale row
+listed() {
+    local key=$1
+    shift
+    local listed_row=0
+    grep -q "^$key " signoff/pending && listed_row=1
+    if "$@"; then
+        [ "$listed_row" -eq 0 ] || { echo "ci: $key stands in signoff/pending but nothing misses"; return 1; }
+        return 0
+    fi
+    [ "$listed_row" -eq 1 ] && { echo "ci: listed miss $key"; return 0; }
+    return 1
+}
+
 # Judge the signoff verdict line, which exits 0 for OPEN and PARTIAL too
 verdict() {
     local log=$1
@@ -66,6 +80,7 @@ step routed python3 scripts/check_flow.py \
 # See the project's own checks fail on their bad inputs
 step routed_cases python3 tests/cases/check_flow_cases.py
 step ir_sources_cases make ir-sources-cases
+step own_check_cases make check-cases
 
 # Hold each level's constraints and taps to the limits
 step early_chan verdict "$out/early_chan.txt" \
@@ -80,6 +95,11 @@ step placed_chan python3 scripts/check_placed.py --level partition \
 step placed_top python3 scripts/check_placed.py --level top \
     --def build/rlc_top/place/rlc_top.def --config flow/rlc_top/config.mk \
     --lef build/rlc_chan/abstract/rlc_chan.lef
+
+# Hold the routed levels to the hold-buffer, threshold and utilization targets
+step cells_chan listed hold_buffer_area_rlc_chan make check-cells-chan
+step cells_top make check-cells-top
+step utilization make check-utilization
 
 # Prove each level's last netlist equal to the RTL
 step eqcheck make eqcheck
