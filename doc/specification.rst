@@ -131,7 +131,8 @@ cycle  stage
 5      shadow read address
 6      shadow read data registered
 7      bypass result into the ``rs0_`` or ``rs1_`` register
-8      result stage of the top, placed beside the partition
+8      result stage of the top, beside the partition for the near lane
+       and near the middle of the band for the far lane
 9      result valid at the lane output register, through the crossbar
        and the reorder head bypass
 ====== ===============================================================
@@ -152,13 +153,16 @@ and it reached 12 cycles, the bound, on two seeds of four.
 Boundary budgets
 ----------------
 
-The top's registers that drive ``rq_`` and capture ``rs0_`` and ``rs1_``
-stand in the north band, 60 to 130 um from the partition's north edge.
+The top's registers that drive ``rq_`` stand in the north band, 60 to
+130 um from the partition's north edge, and so do the result stages that
+capture ``rs0_`` and ``rs1_`` for the near lane. The far lane's result
+stages are held near the middle of the band, about 210 um from the
+partition's pins.
 The partition's SDC gives the ``rq_`` inputs 40% of the core period
 (360 ps) as the outside delay, which leaves the top a clock-to-output,
 about 130 um of buffered wire and 120 ps of skew. The results on
 ``rs0_`` and ``rs1_`` leave the partition straight from flip-flops and
-feed the top's crossbar grant, up to 550 um away at the far lane, so they
+feed the top's result stages and the crossbar grant behind them, so they
 get 500 ps outside and the partition keeps under 150 ps of its own. The
 ready signals (``rq_ready``, ``rsL_ready``) feed selection logic at the
 top and get 450 ps.
@@ -252,8 +256,8 @@ south strip     0                  0        706.752 x 5.184  PHY port buffers, `
                                                              ``core_clk`` entry buffer and trunk repeaters
 partitions      0, 179.136,        5.184    168.768 square   10.368 um plain channels between them
                 358.272, 537.408
-north band      0                  173.952  706.752 x 72.58  lane logic, steering, crossbar, result stages,
-                                                             reorder buffers
+north band      0                  173.952  706.752 x        lane logic, steering, crossbar, result stages,
+                                            72.576           reorder buffers
 =============== ================== ======== ================ ==============================================
 
 Inside a partition, requests flow from north to south and results back
