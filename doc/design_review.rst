@@ -8,7 +8,7 @@ finding below was shown with its failing case. A second reading of the
 plan added the cases S1 to S6. A reading of the changes that the first
 layouts brought (a taller band, spread reorder groups, the top's own
 clock trunk, result stages held mid-band, and skid registers behind the
-lane ports) added L1 and L2, which are still open. Every other fix is in
+lane ports) added L1 to L3, which are still open. Every other fix is in
 the specification, and the last column names the bench run, protocol
 model or flow run that covers it. The state of each run is in the README and the verification
 plan.
@@ -117,3 +117,8 @@ plan.
      - medium
      - Open. Hold a lane's second waiting non-lookup packet for a channel at the intake, or let the ``rq_`` port serve a lane twice in a row while its queue holds more than one packet; add a bench case with three register reads ahead of a hit.
      - not yet covered
+   * - L3
+     - On the bench's shadow run with seed 33, a lookup of lane 0 that follows an update and a channel register read of its lane returns in 13 cycles: it waits two cycles at the ``rq_`` port (its lane's register read, then the other lane's turn) and two at the shadow port, where two update writes of the other lane go first. The RTL before the freeze gives the same hit when the other lane's sender pauses alike.
+     - medium
+     - Open, together with L2: the bound needs the ``rq_`` port and the shadow port to favour a waiting hit over packets that are not lookups.
+     - bench ``shadow`` with seed 33 (not among the committed runs)

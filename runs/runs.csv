@@ -45,3 +45,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 2026-12-24_rlc_top_route_8,uncommitted,global route,not run,not run,not run,11929,not run,not recorded,not recorded
 2026-12-24_rlc_top_route_12,uncommitted,routed repair,-147.8,-59042.4,-2.9,11929,561,11426,82115
 2026-12-24_rlc_top_route_16,83c77b2,routed repair,-104.3,-25470.1,10.2,not recorded,0,11383,82032
+2026-12-24_rlc_top_route_17,6d6b0f9,final,3.0,0.0,-22.2,not recorded,0,11040,77692
+2026-12-24_rlc_top_route_18,83b2ac5,final,6.5,0.0,13.2,not recorded,0,11546,78766
