@@ -1,0 +1,16 @@
+name,figure,value
+rlc_chan,bench_cycles,12266
+rlc_chan,bench_read_results_per_kcycle,1901
+rlc_chan,cell_area_um2,19779.5
+rlc_chan,core_area_um2,27752.2
+rlc_chan,die_area_um2,28482.6
+rlc_chan,excepted_endpoints,18648
+rlc_chan,exceptions,10
+rlc_chan,hold_slack_ns,0.00914
+rlc_chan,max_delays_ns,1.7
+rlc_chan,period_ns,0.9
+rlc_chan,power_mw,39.9762
+rlc_chan,setup_slack_ns,0.025736
+rlc_chan,synth_cells,87926
+rlc_chan,timed_endpoints,123063
+rlc_chan,wire_length_um,809775
