@@ -1,0 +1,18 @@
+# Repair of the routed level on the router
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Keep the route before repair
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+
+# Repair setup and hold on extracted wires
+# Hold at the SRAM inputs is missed by up to 20 ps after routing, because the macros ask for
+# 50 ps of hold and the repairs before routing judged them on estimated wires.
+repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Save the repaired route
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
