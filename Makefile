@@ -113,13 +113,13 @@ build/$(1)/cts/figures.txt: build/$(1)/cts/done flow/report.tcl
 	  $$(call flow_script,flow/$(1)/config.mk,build/$(1)/orfs,$$($(1)_FLOW_SDC),flow/report.tcl,4_report)
 
 build/$(1)/route.inputs: build/$(1)/cts/done FORCE
-	$$(call record,build/$(1)/cts.inputs $$($(1)_FLOW_INPUTS),$$(flow_command))
+	$$(call record,build/$(1)/cts.inputs $$($(1)_FLOW_INPUTS) tools/route_repair.tcl tools/extract.tcl tools/wiring.tcl,$$(flow_command))
 
 build/$(1)/route/done: build/$(1)/route.inputs
 	@echo "routing of $(1)"
 	@mkdir -p $$(@D)
 	$$(call flow,flow/$(1)/config.mk,build/$(1)/orfs,$$($(1)_FLOW_SDC),do-5_1_grt do-5_2_route)
-	$$(call flow_script,flow/$(1)/config.mk,build/$(1)/orfs,$$($(1)_FLOW_SDC),flow/route_repair.tcl,5_2_repair)
+	$$(call flow_script,flow/$(1)/config.mk,build/$(1)/orfs,$$($(1)_FLOW_SDC),tools/route_repair.tcl,5_2_repair)
 	$$(call flow,flow/$(1)/config.mk,build/$(1)/orfs,$$($(1)_FLOW_SDC),do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $$@
 

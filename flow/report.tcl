@@ -18,7 +18,7 @@ set routing_figures {}
 if {$::env(REPORT_WIRES) eq "extraction"} {
   drt::check_drc -output_file $out/drc.rpt
   set drc_count [regexp -all -line {^\s*violation type:} [read [open $out/drc.rpt]]]
-  set wiring_faults [check_wiring]
+  source $::env(PROJECT_DIR)/tools/wiring.tcl
   set routed [design_is_routed]
   set routing_figures [list "router violations $drc_count" "wiring faults $wiring_faults" "routed $routed"]
   set partial [open $out/routing.txt w]
@@ -29,7 +29,7 @@ if {$::env(REPORT_WIRES) eq "extraction"} {
 switch $::env(REPORT_WIRES) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extraction { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
+  extraction { source $::env(PROJECT_DIR)/tools/extract.tcl }
 }
 
 # Report the worst paths

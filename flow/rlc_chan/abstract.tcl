@@ -20,7 +20,7 @@ set_timing_derate -late 1.0 -net_delay
 # the top only, is timed on estimated wires with ideal clocks.
 if {$stage eq "6_final"} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  source $::env(PROJECT_DIR)/tools/extract.tcl
 } else {
   estimate_parasitics -placement
 }
