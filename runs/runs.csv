@@ -47,3 +47,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 2026-12-24_rlc_top_route_16,83c77b2,routed repair,-104.3,-25470.1,10.2,not recorded,0,11383,82032
 2026-12-24_rlc_top_route_17,6d6b0f9,final,3.0,0.0,-22.2,not recorded,0,11040,77692
 2026-12-24_rlc_top_route_18,83b2ac5,final,6.5,0.0,13.2,not recorded,0,11546,78766
+2026-12-24_rlc_chan_route_3b,cd68211,final,33.4,0.0,10.0,0,0,19779,117240
+2026-12-24_rlc_top_route_18b,cd68211,final,6.5,0.0,13.2,not recorded,0,11546,78766

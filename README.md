@@ -9,82 +9,110 @@ built in ASAP7 for a 1.11 GHz core clock and four 533 MHz PHY clocks,
 as a top level `rlc_top` with four copies of the hardened channel
 partition `rlc_chan`, and 18 SRAMs.
 
-![Placed top level](runs/2026-12-24_rlc_top_place.png)
+![Routed top level](runs/2026-12-24_rlc_top_route.png)
 
-The picture shows the top level after placement: the four partitions in
-a row along the south edge, and the band of top logic with its two
-groups of reorder SRAMs along the north edge.
+The picture shows the routed top level with its signal wires: the four
+partitions in a row along the south edge (their own wires are inside
+their abstracts), and the band of top logic with its two spread groups
+of reorder SRAMs along the north edge.
 
 ## Status
 
-The design is placed at both levels. It has no clock tree, routing or
-GDS yet, and it is not signed off. The RTL of the figures below is that
-of commit `d356864`. Later commits changed the bench, the documents and
-flow settings, and each run that a row names says what it read.
+Both levels are routed, filled and streamed to GDS from a clean build,
+and both have had a whole sign-off run. The partition `rlc_chan` gives
+SIGNOFF PASS. The block is not signed off: the top's run is not PASS,
+and several of the project's own checks miss their targets (below).
+The RTL is frozen at commit `83b2ac5`. The figures below come from the
+layouts built at that commit (the partition's at `83c77b2`, whose
+partition inputs are the same) and from the runs that each row names.
+
+| level | sign-off run | verdict |
+|---|---|---|
+| `rlc_chan` | whole run, commit `7c21f56` (partition unchanged at the freeze) | SIGNOFF PASS, 27 checks |
+| `rlc_top` | whole run at `300eef6` (the frozen RTL), with gatesim, mutants and drc also run alone | not finished: its own drc was still running at the end of the session; every check that ended passed except ir (VSS 2.03%, now listed), mutants (25 of 30, listed) and a stale pending row for clocks (the check passed, row removed); the drc run alone passed. Not run again with the corrected list |
+
+The excerpts are in
+[runs/2026-12-24_signoff_routed.rst](runs/2026-12-24_signoff_routed.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk | 0 ps at sign-off | +35.4 ps partition, +59.1 ps top, placed with ideal clocks | `2026-12-24_rlc_chan_place`, `2026-12-24_rlc_top_place` |
-| setup at SS, PHY clocks | 0 ps at sign-off | +462.2 ps partition, +222.1 ps top, placed | as above |
-| hold at SS and FF | 0 ps | not measured: no clock tree or hold repair yet | |
-| core_clk insertion | 650 ps | not measured: no clock tree | |
-| PHY clock insertion | 380 ps | not measured | |
-| skew | 60 ps in a partition, 120 ps across | not measured | |
-| hold buffers | under 7% of cell area | not measured: no hold repair yet | |
-| static IR drop | 3% for each rail | not measured | |
-| SLVT cells | at most 28% | 2.8% partition, 6.0% top, placed | as above |
-| partition utilization | 62% at the floorplan | 60.6% | `2026-12-24_rlc_chan_place` |
-| throughput | 1,875 results per 1,000 cycles | 1,901 on the bench's workload run; 1,858 to 1,901 over other seeds | sign-off bench run at commit `f00b701` |
-| shadow-hit latency | 12 cycles | 12 at worst | bench `shadow` run, same |
-| planned size | 67,000 cells a partition, 25,000 top | 87,928 and 43,580 synthesized | `2026-12-24_window_depth_48`, `2026-12-24_rlc_top_place` |
+| setup at SS, core_clk | 0 ps | +22.8 ps partition, +13.5 ps top (own timing on the routed netlists); sign-off: met at both levels, +25.7 ps in the partition's run | `make check-timing`; sign-off runs |
+| hold at FF | 0 ps | +10.1 ps partition, +13.2 ps top, both modes | `make check-timing` |
+| core_clk insertion | 650 ps from the block pin | 763 to 786 ps at the top's registers at SS, with derates; the partition adds 311 to 357 ps from its pin | `make clock-checks` |
+| PHY clock insertion | 380 ps from the partition pin | 167 ps at SS | `make clock-checks-chan` |
+| skew | 60 ps in a partition, 120 ps across | 43.5 ps in the partition at SS, 21.8 ps at the top; 69.3 ps across the block, timed flat at SS | `make clock-checks`, `make flat-timing` |
+| scheduled offsets | none over 120 ps | none applied: the three planned paths meet setup by 115.0, 398.5 and 116.8 ps | [doc/offsets.rst](doc/offsets.rst) |
+| hold buffers | under 7% of cell area | 7.47% partition (over), 5.62% top | `make checks` |
+| static IR drop | 3% for each rail, summed | VDD 2.11%, VSS 2.37% summed (partition 0.30% and 0.34%, top 1.81% and 2.03%); the top's VSS share is over its 2% | IR logs of both sign-off runs; `make check-ir` not run, since the top's run wrote no report yet |
+| SLVT cells | at most 28% | 3.7% partition, 19.6% top | `make checks` |
+| partition utilization | 62% at the floorplan | 60.6% | `make check-utilization` |
+| router violations, unrouted nets | none | none at either level | `make ci` |
+| throughput | 1,875 results per 1,000 cycles | 1,901 on the bench's workload run | sign-off bench at `83b2ac5` |
+| shadow-hit latency | 12 cycles | 12 on the bench's seeds; 13 on one further seed (design review L3) | bench `shadow` |
+| mutants | 26 of 30 | 26 partition, 25 top | sign-off mutant checks |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches or more at both levels | sign-off coverage checks |
+| planned size | 67,000 cells a partition, 25,000 top | 87,928 and 44,636 synthesized | `runs/2026-12-24_window_depth.rst`, synthesis at `83b2ac5` |
 
 Closed:
 
 - The specification, the interface, the partition internals, the
-  integration notes and the design review table, with the second
-  review's cases S1 to S6.
-- Two Murphi models of the ordering protocol, which pass and catch each
-  of seven simpler variants (`make model`, outside CI).
-- The RTL of both levels at full size, the reference model, the RLDRAM3
-  model and the SRAM models.
-- The testbench: all twelve runs pass at both levels.
-- Constraints for the `func` and `shift` modes, and the sign-off
-  configuration of both levels. The early constraint checks pass at both
-  levels on the placed layouts.
-- Synthesis, floorplan, scan insertion and placement of both levels from
-  a clean checkout, with the placed-design check passing. The scan shift
-  simulation passed through all 36 chains on an earlier placed netlist
-  and was not run again on the current one.
+  integration notes and the design review table, with the cases S1 to S6
+  and the review of the layout changes (L1 to L3 are open, below).
+- Two Murphi models of the ordering protocol (`make model`, outside CI).
+- The RTL of both levels at full size, frozen at `83b2ac5`, with the
+  reference model, the RLDRAM3 model and the SRAM models. All twelve
+  bench runs pass at both levels, and coverage is over 90%.
+- The flow of both levels from synthesis to GDS: scan chains stitched
+  by location, the partition's clock tree, the top's own trunk, global
+  and detailed routing with no violation, a routed repair stage, fill,
+  GDS, and the partition's LEF and Liberty views written one corner a
+  session.
+- Equivalence of both final netlists with the RTL (`make eqcheck`), the
+  scan shift through all 8 partition chains and 36 top chains
+  (`make scan-sim`), and the four-state reset bench.
+- The project's own checks of the targets that the sign-off command does
+  not measure (`make checks`, `make clock-checks`, `make flat-timing`),
+  each seen to fail on bad inputs.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` or the design review with its figure:
 
-- Mutants: the main draw catches 23 of 30 at each level, against 26.
-  The control draws pass. Three of the top's survivors were answered with
-  better tests, and the rest are listed in `runs/2026-12-24_mutants.rst`.
-- Clock trees, routing, GDS, and every sign-off check that needs them.
-- Size: both levels are over their planned cells. The partition's result
-  pool and clock-domain crossings hold most of its flops. `WINDOW_DEPTH`
-  stays at 48 although 12 comes nearest the planned size, because at 12
-  the design misses the throughput target and lets a held result lane
-  stop the other (`runs/2026-12-24_window_depth.rst`).
+- core_clk insertion is about 130 ps over its limit (review L1). The
+  trunk spends about 30 ps a stop on short wide wires, the way to the
+  farthest partition pin is 866 um against the plan's 650, and the
+  partition's own tree takes 311 to 357 ps against its 265 ps budget.
+  With no room under the limit, no scheduled offset can be applied.
+- The partition's hold buffers are 7.47% of its cell area, against
+  under 7%. Most pad the scan inputs and SRAM inputs at FF to the
+  10 ps hold margin.
+- The reorder SRAMs' clock pins see about 112 ps of slew at SS behind
+  their buffers (`rlc_top:clocks`).
+- A shadow hit can exceed 12 cycles when register reads of its own lane
+  wait ahead of it at a busy `rq_` port (review L2, about 14 cycles by
+  count) or when the other lane's update writes take the shadow port
+  (review L3, 13 cycles on one bench seed).
+- The top's mutant draw catches 25 of 30, against 26.
+- Size: both levels are over their planned cells, and `WINDOW_DEPTH`
+  stays at 48 (`runs/2026-12-24_window_depth.rst`).
 - Throughput holds on the bench's seed but is marginal: the mean of
-  eight long runs is 1,874 to 1,876. A model of 128 reorder slots a lane
-  with in-order release gives at most 1,888.
+  eight long runs is 1,874 to 1,876.
 
 ## Building
 
 You need the installed ASAP7 kit, OpenROAD-flow-scripts, Verilator, the
 sign-off command `signoff`, and the synthesis, layout, simulation and
 equivalence tools that [tools/README.rst](tools/README.rst) names. Every
-step writes under `build/`.
+step writes under `build/`, and each stage runs again only when the
+content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutant checks of both levels, the flow at full size as far as it goes, the early constraint checks, the placed-design check and the four-state reset bench |
-| `make place` | synthesis, floorplan and placement of the partition, its abstract, then the top |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the flow of both levels through detailed routing, fill and GDS, the routed-results check against `signoff/pending`, the early constraint checks, the placed-design checks, the cell checks, equivalence, the scan shift, the bump sources and the four-state reset bench |
+| `make final` | both levels to GDS (`make place`, `make cts` and `make route` stop earlier) |
+| `make signoff` | a full build, the sign-off command on both levels, and every project check |
+| `make checks`, `make clock-checks`, `make flat-timing` | the project's own checks of the targets |
+| `make eqcheck`, `make scan-sim`, `make fourstate` | equivalence, scan shift and the four-state reset bench |
 | `make pictures` | layout pictures of both levels |
 | `make model` | the Murphi models of the ordering protocol |
-| `make fourstate` | the four-state reset bench |
 | `signoff run signoff/rlc_top.toml` | the sign-off run of a level; only SIGNOFF PASS is signed off |
 
 ## Documents
@@ -96,4 +124,5 @@ step writes under `build/`.
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers them
 - [doc/integration.rst](doc/integration.rst): what the chip must provide
+- [doc/offsets.rst](doc/offsets.rst): the scheduled clock offsets (generated)
 - [runs/](runs): the run table and a record of each run that decided something
