@@ -84,8 +84,11 @@ Open, each in `signoff/pending` or the design review with its figure:
 - The partition's hold buffers are 7.47% of its cell area, against
   under 7%. Most pad the scan inputs and SRAM inputs at FF to the
   10 ps hold margin.
-- The reorder SRAMs' clock pins see about 112 ps of slew at SS behind
-  their buffers (`rlc_top:clocks`).
+- The top's VSS drop is 2.03% at a reorder SRAM, against its 2% share
+  (`rlc_top:ir`); summed with the partition's it stays under 3%.
+- The top's whole sign-off run did not finish within the session: its
+  design-rule check works through about 355 windows at one a minute.
+  Run alone with eight jobs, that check passed.
 - A shadow hit can exceed 12 cycles when register reads of its own lane
   wait ahead of it at a busy `rq_` port (review L2, about 14 cycles by
   count) or when the other lane's update writes take the shadow port
