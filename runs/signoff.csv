@@ -14,3 +14,18 @@ rlc_chan,setup_slack_ns,0.025736
 rlc_chan,synth_cells,87926
 rlc_chan,timed_endpoints,123063
 rlc_chan,wire_length_um,809775
+rlc_top,bench_cycles,12266
+rlc_top,bench_read_results_per_kcycle,1901
+rlc_top,cell_area_um2,11546.5
+rlc_top,core_area_um2,174221
+rlc_top,die_area_um2,174234
+rlc_top,excepted_endpoints,1186
+rlc_top,exceptions,6
+rlc_top,hold_slack_ns,0.012911
+rlc_top,max_delays_ns,0.9
+rlc_top,period_ns,0.9
+rlc_top,power_mw,135.446
+rlc_top,setup_slack_ns,0.011766
+rlc_top,synth_cells,44622
+rlc_top,timed_endpoints,66445
+rlc_top,wire_length_um,1.33137e+06
