@@ -37,7 +37,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 # Clock tree
 # The skew limit of 40 ps leaves 20 of the partition's 60 to routing and the corners.
 # Port budgets follow the tree, so repair after it runs in the hook, with the tree marked built.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+# The tree takes SLVT buffers, which cut the partition's insertion against RVT ones.
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl

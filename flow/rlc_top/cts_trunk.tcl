@@ -30,7 +30,7 @@ proc trunk_buffer {net_name cell x y name} {
 # north in that channel, and ends at a root buffer in the middle of the band. Stops are about
 # 90 um apart in the strip. The channels have no rows, so the 169 um up the channel is one wire
 # from the last strip stop to a stop at the band's south edge.
-set trunk_cell BUFx16f_ASAP7_75t_L
+set trunk_cell BUFx16f_ASAP7_75t_SL
 set strip_middle [expr {$::env(STRIP_HEIGHT) / 2}]
 set channel_middle [expr {2 * $::env(CHAN_PITCH) - ($::env(CHAN_PITCH) - $::env(CHAN_SIDE)) / 2}]
 set band_bottom [expr {$::env(STRIP_HEIGHT) + $::env(CHAN_SIDE) + 0.5}]
@@ -78,7 +78,7 @@ foreach index {0 1 2 3} {
   set port [$block findBTerm phy_clk$index]
   set box [$port getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set inst [trunk_buffer phy_clk$index BUFx12f_ASAP7_75t_L $x $strip_middle phy_clk${index}_buffer]
+  set inst [trunk_buffer phy_clk$index BUFx12f_ASAP7_75t_SL $x $strip_middle phy_clk${index}_buffer]
   set_dont_touch [get_cells [$inst getName]]
 }
 
@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
   }
   $gate setLocation $gate_x $pin_y
   $gate setPlacementStatus PLACED
-  set buffer [trunk_buffer [[$clock_pin getNet] getName] BUFx6f_ASAP7_75t_L \
+  set buffer [trunk_buffer [[$clock_pin getNet] getName] BUFx6f_ASAP7_75t_SL \
     [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $pin_y] [string map {. _} [$inst getName]]_clock_buffer]
   set_dont_touch [get_cells [$buffer getName]]
   incr moved
