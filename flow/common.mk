@@ -15,6 +15,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # can turn into an SDFH. The clock gates and scan flops that the source and the swap place stay.
 BARRED_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 override export DONT_USE_CELLS = $(BARRED_CELLS)
+
+# Delay cells for hold repair after the clock tree
+# HB1xp67 to HB4xp67 give more delay for their area than BUFx2 and BUFx4, which padded the scan
+# and SRAM inputs past the hold-buffer area limit. Only that repair gets them, since setup repair
+# and slew repair took them as port buffers and rebuffers.
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/barred_cells.tcl
 
 # Floorplan

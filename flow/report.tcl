@@ -109,8 +109,10 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set area [expr {$area + $size}]
+  # Pass the clock gates, scan flops and hold repair's delay cells, which the flow places itself
   foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern [$master getName]] && ![regexp {^(ICG|SDFH)} [$master getName]]} {
+    if {[string match $pattern [$master getName]] && ![regexp {^(ICG|SDFH)} [$master getName]] &&
+        [lsearch -exact $::env(HOLD_REPAIR_CELLS) [$master getName]] < 0} {
       incr barred
       break
     }
