@@ -67,3 +67,10 @@ define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -halo 2 -voltage_dom
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Strap each SRAM on M7 as well
+# The core's M7 pitch of 10.8 um leaves an 8.36 um wide SRAM with one pair or none, so its
+# current ran along the M6 straps and it dropped 2.03% on VSS, the most of the top.
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.096 -pitch 2.88 -offset 0.4
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
