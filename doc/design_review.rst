@@ -8,7 +8,7 @@ finding below was shown with its failing case. A second reading of the
 plan added the cases S1 to S6. A reading of the changes that the first
 layouts brought (a taller band, spread reorder groups, the top's own
 clock trunk, result stages held mid-band, and skid registers behind the
-lane ports) added L1 to L3, which are still open. Every other fix is in
+lane ports) added L1 to L3. L1 is fixed, L2 and L3 are still open. Every other fix is in
 the specification, and the last column names the bench run, protocol
 model or flow run that covers it. The state of each run is in the README and the verification
 plan.
@@ -110,7 +110,7 @@ plan.
    * - L1
      - The routed top's registers see 794 ps of ``core_clk`` at SS against 650 ps: the trunk and tree take about 440 ps to a partition pin against a budget of 240, and the partition's own tree 311 to 357 ps against 265. The way to the farthest partition pin is 866 um, not the 650 um of the plan.
      - high
-     - Open. Fewer trunk stops (RC is small on the wide M6 wire, so each stop costs about 30 ps of buffer), a spine along the band's south edge to the four partition pins, and a shallower partition tree; budgets derived again from the 866 um way.
+     - Fixed at 40736c4. Both trees and the trunk take SLVT buffers; the partition's tree had been built from RVT ones. core_clk reaches the partitions' registers at 575 to 587 ps at SS (top 309 to 321 ps, partition 235 to 266 ps), 618 ps timed flat with derates, which leaves a 63 ps cap for offsets. The trunk's stops and the 866 um way are unchanged.
      - ``make clock-checks-block`` and ``make flat-timing`` on the routed layouts
    * - L2
      - Lane 0 sends an update of index X to channel c, three register reads of channel c, then a lookup of X, while lane 1 streams to channel c. The three reads wait ahead of the hit in the lane's steering queue and each costs a cycle at the alternating ``rq_`` port, so the hit returns in about 14 cycles, although no older lookup of its lane is outstanding.

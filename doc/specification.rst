@@ -226,6 +226,11 @@ balanced against each partition's insertion from its timing view, which
 is written without the partition's own derates because the top's
 constraints derate the view's arcs like any cell's.
 
+Both levels build their trees from SLVT buffers, and the trunk, strip
+and gate buffers are SLVT too. With RVT buffers, which the tree builder
+picked when given no list, the partition's tree took 311 to 357 ps at
+SS against its 265 ps budget.
+
 Each ``phy_clk`` tree serves only the PHY-domain registers in the
 partition's south third. At the top each ``phy_clkN`` port gets one
 buffer in the south strip.
@@ -302,7 +307,11 @@ each rail at a 50 um pitch, taken as sources on M9. The 3% static drop
 for each rail is shared, 2% at the top and 1% inside each partition,
 because the drops of the two levels add. For the analysis each 128x64
 SRAM draws 3 mW and the 64x256 draws 6 mW. Each reorder SRAM group draws
-15 mW in about 1,400 um2, so the grid is denser over the two groups.
+15 mW in about 1,400 um2, so the grid is denser over the two groups:
+the M5 straps are tripled over them, and each reorder SRAM has M7
+straps of its own at a 2.88 um pitch, joined to M6 and M8, because the
+core's M7 pitch of 10.8 um leaves an 8.36 um wide SRAM with one pair or
+none.
 
 The SRAMs' Liberty views are typical only, so every SRAM carries a 10%
 derate, and figures that rest on these views are estimates.
@@ -348,6 +357,15 @@ static IR drop                   3% for each rail, 1% in a partition and 2% at t
 SLVT cells                       at most 28% of a level's cells
 partition utilization            62% at the floorplan
 ================================ =====================================================
+
+Hold repair after the clock tree pads with the kit's delay cells
+(HB1xp67 to HB4xp67), which give more delay for their area than BUFx2,
+so that the scan and SRAM inputs stay within the hold-buffer limit.
+Other steps may not use them, because setup and slew repair would
+otherwise take them as port buffers and rebuffers. The raw resets are
+bounded to one period of the mode's clock: 900 ps in the functional mode
+and 10 ns in the shift mode, where ``test_mode`` passes them straight to
+the reset logic on the tester's clock.
 
 RTL freeze
 ----------

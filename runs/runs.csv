@@ -49,3 +49,7 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 2026-12-24_rlc_top_route_18,83b2ac5,final,6.5,0.0,13.2,not recorded,0,11546,78766
 2026-12-24_rlc_chan_route_3b,cd68211,final,33.4,0.0,10.0,0,0,19779,117240
 2026-12-24_rlc_top_route_18b,cd68211,final,6.5,0.0,13.2,not recorded,0,11546,78766
+2026-12-24_rlc_chan_route_4a,uncommitted,final,24.6,0.0,10.2,not recorded,0,18863,109303
+2026-12-24_rlc_top_route_19a,uncommitted,final,-2.3,-2.3,13.9,not recorded,0,10698,72107
+2026-12-24_rlc_chan_route_4,40736c4,final,15.2,0.0,10.5,not recorded,0,18900,109013
+2026-12-24_rlc_top_route_19,40736c4,final,33.7,0.0,13.3,not recorded,0,10828,73347
