@@ -85,8 +85,8 @@ set_output_delay {*}$phy_edge -min 0 $phy_outputs
 # so that a crossing's far side has stopped before the near side clears its pointer.
 # That is the 9 ns from a raw reset to the core side's clear, less the 5.6 ns that the phy_clk
 # side may take to see it. One core period covers it with room.
-# Bound the raw resets by the mode's bound, because they have no clock of their own
-set_max_delay -ignore_clock_latency $raw_reset_bound -from [get_ports {core_rst_n phy_rst_n}]
+# Bound the raw resets to one core period, because they have no clock of their own
+set_max_delay -ignore_clock_latency 900 -from [get_ports {core_rst_n phy_rst_n}]
 # Drop hold on the raw resets, since they change at any time and the synchronizers take them
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n}]
 

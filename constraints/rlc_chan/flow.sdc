@@ -16,8 +16,5 @@ set phy_from_pin 1
 set scan_input_delay 300
 set scan_output_delay 300
 
-# Bound the raw resets to one core period
-set raw_reset_bound 900
-
 # Read the budgets of both modes
 source [file join [file dirname [info script]] common.sdc]

@@ -65,8 +65,8 @@ foreach channel {0 1 2 3} {
 # The raw resets go to the top's core reset synchronizer and to the partitions, which take
 # them through synchronizers of their own and bound them again from their pins.
 set raw_resets [get_ports {core_rst_n phy_rst_n0 phy_rst_n1 phy_rst_n2 phy_rst_n3}]
-# Bound the raw resets by the mode's bound, because they have no clock of their own
-set_max_delay -ignore_clock_latency $raw_reset_bound -from $raw_resets
+# Bound the raw resets to one core period, because they have no clock of their own
+set_max_delay -ignore_clock_latency 900 -from $raw_resets
 # Drop hold on the raw resets, since they change at any time and the synchronizers take them
 set_false_path -hold -from $raw_resets
 

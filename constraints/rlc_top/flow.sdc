@@ -16,8 +16,5 @@ create_clock -name phy_clk3 -period 1876 [get_ports phy_clk3]
 set scan_input_delay 100
 set scan_output_delay 100
 
-# Bound the raw resets to one core period
-set raw_reset_bound 900
-
 # Read the budgets of both modes
 source [file join [file dirname [info script]] common.sdc]

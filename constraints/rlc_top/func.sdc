@@ -17,8 +17,5 @@ set_case_analysis 0 [get_ports test_mode]
 set scan_input_delay 100
 set scan_output_delay 100
 
-# Bound the raw resets to one core period
-set raw_reset_bound 900
-
 # Read the budgets of both modes
 source [file join [file dirname [info script]] common.sdc]

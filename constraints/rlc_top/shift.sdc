@@ -16,10 +16,5 @@ set_case_analysis 1 [get_ports test_mode]
 set scan_input_delay 4000
 set scan_output_delay 4000
 
-# Bound the raw resets to one shift period
-# With test_mode at 1 the reset pins drive the registers' reset logic directly, as the tester's
-# data on the 100 MHz shift clock, so a core period has no meaning for them here.
-set raw_reset_bound 10000
-
 # Read the budgets of both modes
 source [file join [file dirname [info script]] common.sdc]
