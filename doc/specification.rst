@@ -362,10 +362,7 @@ Hold repair after the clock tree pads with the kit's delay cells
 (HB1xp67 to HB4xp67), which give more delay for their area than BUFx2,
 so that the scan and SRAM inputs stay within the hold-buffer limit.
 Other steps may not use them, because setup and slew repair would
-otherwise take them as port buffers and rebuffers. The raw resets are
-bounded to one period of the mode's clock: 900 ps in the functional mode
-and 10 ns in the shift mode, where ``test_mode`` passes them straight to
-the reset logic on the tester's clock.
+otherwise take them as port buffers and rebuffers.
 
 RTL freeze
 ----------

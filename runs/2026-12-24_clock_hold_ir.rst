@@ -63,9 +63,21 @@ top hold buffers                   5.62%           not run         1.28%
 partition core_clk tree, SS (ps)   311 to 357      not run         235 to 266
 core_clk insertion, SS (ps)        763 to 786      not run         575 to 587
 flat insertion with derates (ps)   825             not run         618
-flat setup, shift, SS (ps)         -232.5          not run         +227.1
+flat setup, shift, SS (ps)         -232.5          not run         +227.1 / -356.3
 flat hold at FF (ps)               +10.0           not run         +10.5
 =================================  ==============  ==============  ==============
 
-Flat timing of the shift mode also met because of the raw-reset bound of one shift period
-(54df83f), not because of the layout alone. Router violations stayed at 0 on both levels.
+The shift-mode row of flat timing (+227.1 ps) was taken with the raw resets bounded to one shift period
+(54df83f). The partition's whole sign-off run at 08be0e3 then failed its sdc check, because the
+specification's limits cap every set_max_delay at 0.9 ns in every mode::
+
+   FAIL  sdc          22 of 23 items passed, 2298 s
+           fail limits/shift: set_max_delay: 10 (at most 0.9)
+
+The bound went back to 900 ps (dc73ca0), and flat timing of the shift mode on the same layouts
+misses at 13,538 endpoints by up to 356.3 ps (-356.3 in the table). The worst path takes 473 ps from ``core_rst_n`` to
+the pin of ``u_chan3`` and 765 ps inside it, 340 ps of which are three HB4xp67 hold cells. The
+next fix splits the 900 ps between the levels, so that each level's own bound leaves the other's
+share. Every other check of that partition run passed (26 of 27, slack, corners, electrical, drc,
+ir, mutants and gatesim among them). Router violations stayed at 0 on both levels, and the
+rebuilt layouts of dc73ca0 have the same netlists as those measured above.

@@ -9,55 +9,57 @@ built in ASAP7 for a 1.11 GHz core clock and four 533 MHz PHY clocks,
 as a top level `rlc_top` with four copies of the hardened channel
 partition `rlc_chan`, and 18 SRAMs.
 
-![Routed top level](runs/2026-12-24_rlc_top_route.png)
+![Routed top level](runs/2026-12-24_rlc_top_route_19.png)
 
-The picture shows the routed top level with its signal wires: the four
-partitions in a row along the south edge (their own wires are inside
-their abstracts), and the band of top logic with its two spread groups
-of reorder SRAMs along the north edge.
+The picture shows the routed top level of commit `40736c4` with its
+signal wires: the four partitions in a row along the south edge (their
+own wires are inside their abstracts), and the band of top logic with
+its two spread groups of reorder SRAMs along the north edge.
 
 ## Status
 
-Both levels are routed, filled and streamed to GDS from a clean build,
-and both have had a whole sign-off run. The partition `rlc_chan` gives
-SIGNOFF PASS. The block is not signed off: the top's run is not PASS,
-and several of the project's own checks miss their targets (below).
-The RTL is frozen at commit `83b2ac5`. The figures below come from the
-layouts built at that commit (the partition's at `83c77b2`, whose
-partition inputs are the same) and from the runs that each row names.
+Both levels are routed, filled and streamed to GDS from a clean build.
+The block is not signed off. The RTL is frozen at commit `83b2ac5`. The
+layouts changed at `40736c4` (SLVT clock trees, delay cells for hold
+repair and M7 straps over the reorder SRAMs). The figures below come
+from the layouts of `40736c4`, which `dc73ca0` rebuilds with the same
+netlists, unless a row names another commit.
 
 | level | sign-off run | verdict |
 |---|---|---|
-| `rlc_chan` | whole run, commit `7c21f56` (partition unchanged at the freeze) | SIGNOFF PASS, 27 checks |
-| `rlc_top` | whole run at `300eef6` (the frozen RTL), with gatesim, mutants and drc also run alone | not finished: its own drc was still running at the end of the session; every check that ended passed except ir (VSS 2.03%, now listed), mutants (25 of 30, listed) and a stale pending row for clocks (the check passed, row removed); the drc run alone passed. Not run again with the corrected list |
+| `rlc_chan` | whole run at `08be0e3` (layout of `40736c4`); earlier whole run at `7c21f56` on the layout before | SIGNOFF FAIL at `08be0e3`: 26 of 27 checks pass, sdc fails on a 10 ns shift-mode reset bound (limit 0.9 ns), which `dc73ca0` takes back; not run again. SIGNOFF PASS at `7c21f56` |
+| `rlc_top` | whole run at `dc73ca0`; earlier whole run at `0302698` (the freeze, layout before) | SIGNOFF FAIL at `dc73ca0`: 26 checks pass (slack, corners, electrical, drc, lvs among them); ir fails only on its stale pending row, since the drop now passes (row removed); open: mutants, levels. SIGNOFF OPEN at `0302698` (mutants, ir, levels) |
 
 The excerpts are in
-[runs/2026-12-24_signoff_routed.rst](runs/2026-12-24_signoff_routed.rst).
+[runs/2026-12-24_signoff_top_freeze.rst](runs/2026-12-24_signoff_top_freeze.rst),
+[runs/2026-12-24_signoff_routed.rst](runs/2026-12-24_signoff_routed.rst)
+and [runs/2026-12-24_signoff_slvt.rst](runs/2026-12-24_signoff_slvt.rst). The layout changes are in
+[runs/2026-12-24_clock_hold_ir.rst](runs/2026-12-24_clock_hold_ir.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk | 0 ps | +22.8 ps partition, +13.5 ps top (own timing on the routed netlists); sign-off: met at both levels, +25.7 ps in the partition's run | `make check-timing`; sign-off runs |
-| hold at FF | 0 ps | +10.1 ps partition, +13.2 ps top, both modes | `make check-timing` |
-| core_clk insertion | 650 ps from the block pin | 763 to 786 ps at the top's registers at SS, with derates; the partition adds 311 to 357 ps from its pin | `make clock-checks` |
-| PHY clock insertion | 380 ps from the partition pin | 167 ps at SS | `make clock-checks-chan` |
-| skew | 60 ps in a partition, 120 ps across | 43.5 ps in the partition at SS, 21.8 ps at the top; 69.3 ps across the block, timed flat at SS | `make clock-checks`, `make flat-timing` |
-| scheduled offsets | none over 120 ps | none applied: the three planned paths meet setup by 115.0, 398.5 and 116.8 ps | [doc/offsets.rst](doc/offsets.rst) |
-| hold buffers | under 7% of cell area | 7.47% partition (over), 5.62% top | `make checks` |
-| static IR drop | 3% for each rail, summed | VDD 2.11%, VSS 2.37% summed (partition 0.30% and 0.34%, top 1.81% and 2.03%); the top's VSS share is over its 2% | IR logs of both sign-off runs; `make check-ir` not run, since the top's run wrote no report yet |
-| SLVT cells | at most 28% | 3.7% partition, 19.6% top | `make checks` |
+| setup at SS, core_clk | 0 ps | +15.2 ps partition, +33.7 ps top (flow's final report, extracted); +19.6 ps timed flat | flow report; `make flat-timing` |
+| hold at FF | 0 ps | +10.5 ps partition, +13.3 ps top; +10.5 ps timed flat, both modes | flow report; `make flat-timing` |
+| core_clk insertion | 650 ps from the block pin | 575 to 587 ps at SS through the partitions (top 309 to 321 ps, partition 235 to 266 ps); 618 ps timed flat with derates | `make clock-checks`, `make flat-timing` |
+| PHY clock insertion | 380 ps from the partition pin | 110 ps at SS | `make clock-checks` |
+| skew | 60 ps in a partition, 120 ps across | 29.7 ps in the partition and 17.5 ps at the top at SS; 49.0 ps across the block, timed flat with derates | `make clock-checks`, `make flat-timing` |
+| scheduled offsets | none over 120 ps | none applied: the three planned paths meet setup by 97.8, 414.7 and 119.9 ps; the cap is 63 ps | [doc/offsets.rst](doc/offsets.rst) |
+| hold buffers | under 7% of cell area | 3.77% partition, 1.28% top | `make checks` |
+| static IR drop | 3% for each rail, summed | VDD 1.70%, VSS 1.92% summed (partition 0.34% at most, run at `08be0e3`; top VDD 1.37%, VSS 1.58%, run at `dc73ca0`); the top's share is under its 2% | VDD 1.70%, VSS 1.92% summed (partition 0.34% at most, run at `08be0e3`; top VDD 1.37%, VSS 1.58%, run at `dc73ca0`); the top's share is under its 2%_RUN |
+| SLVT cells | at most 28% | 3.8% partition, 11.2% top | `make checks` |
 | partition utilization | 62% at the floorplan | 60.6% | `make check-utilization` |
-| router violations, unrouted nets | none | none at either level | `make ci` |
-| throughput | 1,875 results per 1,000 cycles | 1,901 on the bench's workload run | sign-off bench at `83b2ac5` |
+| router violations, unrouted nets | none | none at either level | flow report, `make ci` |
+| throughput | 1,875 results per 1,000 cycles | 1,901 on the bench's workload run | sign-off bench |
 | shadow-hit latency | 12 cycles | 12 on the bench's seeds; 13 on one further seed (design review L3) | bench `shadow` |
-| mutants | 26 of 30 | 26 partition, 25 top | sign-off mutant checks |
+| mutants | 26 of 30 | 26 partition (passes), 25 top | sign-off mutant checks |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches or more at both levels | sign-off coverage checks |
-| planned size | 67,000 cells a partition, 25,000 top | 87,928 and 44,636 synthesized | `runs/2026-12-24_window_depth.rst`, synthesis at `83b2ac5` |
+| planned size | 67,000 cells a partition, 25,000 top | 87,928 and 44,622 synthesized; 109,013 and 73,347 placed and routed | `runs/2026-12-24_window_depth.rst`, synthesis at `83b2ac5` |
 
 Closed:
 
 - The specification, the interface, the partition internals, the
   integration notes and the design review table, with the cases S1 to S6
-  and the review of the layout changes (L1 to L3 are open, below).
+  and the review of the layout changes (L2 and L3 are open, below).
 - Two Murphi models of the ordering protocol (`make model`, outside CI).
 - The RTL of both levels at full size, frozen at `83b2ac5`, with the
   reference model, the RLDRAM3 model and the SRAM models. All twelve
@@ -67,6 +69,12 @@ Closed:
   and detailed routing with no violation, a routed repair stage, fill,
   GDS, and the partition's LEF and Liberty views written one corner a
   session.
+- core_clk insertion (review L1): 587 ps at SS through the partitions,
+  against 650 ps, since both trees take SLVT buffers.
+- Hold-buffer area at both levels, since hold repair after the clock
+  tree pads with delay cells.
+- Flat timing in the functional mode at SS and FF, with the `dfiN_` ports.
+- The top's IR drop, since each reorder SRAM has M7 straps of its own.
 - Equivalence of both final netlists with the RTL (`make eqcheck`), the
   scan shift through all 8 partition chains and 36 top chains
   (`make scan-sim`), and the four-state reset bench.
@@ -76,28 +84,28 @@ Closed:
 
 Open, each in `signoff/pending` or the design review with its figure:
 
-- core_clk insertion is about 130 ps over its limit (review L1). The
-  trunk spends about 30 ps a stop on short wide wires, the way to the
-  farthest partition pin is 866 um against the plan's 650, and the
-  partition's own tree takes 311 to 357 ps against its 265 ps budget.
-  With no room under the limit, no scheduled offset can be applied.
-- The partition's hold buffers are 7.47% of its cell area, against
-  under 7%. Most pad the scan inputs and SRAM inputs at FF to the
-  10 ps hold margin.
-- The top's VSS drop is 2.03% at a reorder SRAM, against its 2% share
-  (`rlc_top:ir`); summed with the partition's it stays under 3%.
-- The top's whole sign-off run did not finish within the session: its
-  design-rule check works through about 355 windows at one a minute.
-  Run alone with eight jobs, that check passed.
+- Flat timing in the shift mode misses setup at 13,538 endpoints by up
+  to 356.3 ps. The 900 ps bound on the raw resets, which each level
+  meets alone, runs through both levels once `test_mode` passes the
+  pins: 473 ps at the top to the farthest partition pin and 765 ps
+  inside it. A bound of one shift period breaks the specification's
+  0.9 ns limit on `set_max_delay`, so the bound must be split between
+  the levels, with a layout of each.
+- The partition's last whole run (`08be0e3`) failed its sdc check on
+  that shift-mode bound, now taken back, and the top's levels check
+  needs a PASS run of the partition on the same GDS in the same build,
+  so both runs are to be repeated at `dc73ca0` or later.
+- The top's mutant draw catches 25 of 30, against 26.
 - A shadow hit can exceed 12 cycles when register reads of its own lane
   wait ahead of it at a busy `rq_` port (review L2, about 14 cycles by
   count) or when the other lane's update writes take the shadow port
   (review L3, 13 cycles on one bench seed).
-- The top's mutant draw catches 25 of 30, against 26.
 - Size: both levels are over their planned cells, and `WINDOW_DEPTH`
   stays at 48 (`runs/2026-12-24_window_depth.rst`).
 - Throughput holds on the bench's seed but is marginal: the mean of
   eight long runs is 1,874 to 1,876.
+- `make signoff` has not been run end to end; the sign-off runs and
+  project checks above were run one by one.
 
 ## Building
 
