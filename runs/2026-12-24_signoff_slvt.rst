@@ -25,7 +25,7 @@ Every check but sdc passed, among them slack, corners and electrical with the HB
 place. The sdc check failed on the 10 ns bound on the raw resets in the shift mode (54df83f),
 because the specification's limits cap every ``set_max_delay`` at 0.9 ns in every mode. dc73ca0
 takes the bound back to 900 ps; the layout does not depend on it (the flow's constraints kept
-900 ps), and the rebuilt netlists are the same. The run was not repeated within the session.
+900 ps), and the rebuilt netlists are the same. The run has not been repeated since.
 The partition drops 0.34% (2.36 mV) at most.
 
 Top, commit dc73ca0, ``-j 14``, 47 minutes
