@@ -265,6 +265,15 @@ north band      0                  173.952  706.752 x        lane logic, steerin
                                             72.576           reorder buffers
 =============== ================== ======== ================ ==============================================
 
+Both outlines are fixed from the RTL freeze on, and sign-off holds each
+level to its die area. The partition's die is 168.768 um square (28,483
+um2): its core, 1.08 um inside each edge, is 166.608 um square, and the
+16,800 um2 of cells and SRAMs at 62% need 27,100 um2 of it. The block's
+die is 706.752 x 246.528 um (174,234 um2, against at most 175,600 um2):
+four partitions in a row with three channels of 10.368 um, under the 12
+um limit, rounded up to the 1.728 um pitch, and in height the 5.184 um
+strip, a partition and the 72.576 um band.
+
 Inside a partition, requests flow from north to south and results back
 north. The intake and the overflow-queue SRAM sit against the west edge
 in the north third, mirrored so that the SRAM's pins face east. The

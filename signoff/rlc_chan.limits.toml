@@ -64,3 +64,8 @@ against = "pin"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Partition outline at RTL freeze: 62% utilization at the floorplan gives 168.768 um square
+[[goal]]
+figure = "die_area_um2"
+max = 28483

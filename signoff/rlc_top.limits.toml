@@ -73,3 +73,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_read_results_per_kcycle"
 min = 1875
+
+# Block outline at RTL freeze: four partitions at 62% utilization in a row, channels of at
+# most 12 um between them, the south strip and the north band as floorplanned
+[[goal]]
+figure = "die_area_um2"
+max = 175600
