@@ -9,6 +9,8 @@ include scripts/checks.mk
 include tools/fourstate.mk
 include flow/common.mk
 include model/murphi/model.mk
+include scripts/handoff.mk
+include scripts/pictures.mk
 
 .DEFAULT_GOAL := final
 .PHONY: synth floorplan place cts route final pictures
