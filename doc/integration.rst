@@ -56,3 +56,13 @@ chains 0 to 3 are the top's own, on ``core_clk``, and chains
 ``4 + 8N`` to ``11 + 8N`` belong to partition N, six on ``core_clk``
 followed by two on ``phy_clkN``. The chains invert, because the kit's
 scan flip-flop has only an inverted output.
+
+Drive the test as follows. Lower every reset pin and raise ``test_mode``
+for the whole test. Raise the reset pins and ``scan_en`` and shift at
+10 ns, keeping every reset pin high while ``scan_en`` is high. Lower
+``scan_en`` at least one period before the capture edges, during which
+you may drive the reset pins like any other input, in step with the
+clock. To leave the test, lower the reset pins, then ``test_mode``, and
+give each reset its minimum length with the clocks running. The shift
+mode's constraints hold the reset pins high, so a reset pin that moves
+while ``scan_en`` is high is outside the timed conditions.

@@ -351,6 +351,29 @@ enables shift and the clock gates' test inputs. ``test_mode`` makes the
 reset synchronizers pass the reset pins straight through. Both are held
 at 0 in the functional mode. The shift mode runs every clock at 10 ns.
 
+The tester follows this scan protocol:
+
+1. With every reset pin low, raise ``test_mode`` and keep it high for
+   the whole test.
+2. Raise every reset pin and ``scan_en``, then run every clock at 10 ns
+   for as many cycles as the longest chain has flip-flops. The reset
+   pins stay high for as long as ``scan_en`` is high.
+3. Lower ``scan_en`` at least one period before a capture edge, and give
+   the capture edges. In these cycles the reset pins are inputs of the
+   logic like any other, and the tester changes them, like every input,
+   in step with the 10 ns clock.
+4. Raise ``scan_en`` again, with every reset pin high, and shift the
+   response out while the next pattern shifts in.
+5. To leave the test, lower every reset pin, then ``test_mode``, and
+   give each reset its minimum length with every clock running.
+
+The shift mode's constraints therefore hold the reset pins high, like
+``scan_en`` and ``test_mode``, and time no path from them. The 900 ps
+bound on the reset pins belongs to the functional mode, where the pins
+change at any time. The capture cycles are not a timed mode. They run
+at 10 ns, and the longest path from a reset pin through both levels,
+timed flat, took 1.24 ns at SS on the layouts of commit ``40736c4``.
+
 Implementation targets
 ----------------------
 

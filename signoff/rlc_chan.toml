@@ -79,7 +79,7 @@ reason = "the raw resets reach only u_core_reset_sync, u_chan_core_reset_sync an
 scheme = "other"
 from = ["core_rst_n", "phy_rst_n"]
 modes = ["shift"]
-reason = "test_mode passes the reset pins straight to the logic, and scan_en holds every flop to its scan input"
+reason = "the shift mode holds the reset pins high, as the scan protocol does while scan_en is high; test_mode passes them straight to the logic, and scan_en holds every flop to its scan input"
 
 [power]
 workload = "test=workload"

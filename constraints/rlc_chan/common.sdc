@@ -85,10 +85,13 @@ set_output_delay {*}$phy_edge -min 0 $phy_outputs
 # so that a crossing's far side has stopped before the near side clears its pointer.
 # That is the 9 ns from a raw reset to the core side's clear, less the 5.6 ns that the phy_clk
 # side may take to see it. One core period covers it with room.
-# Bound the raw resets to one core period, because they have no clock of their own
-set_max_delay -ignore_clock_latency 900 -from [get_ports {core_rst_n phy_rst_n}]
-# Drop hold on the raw resets, since they change at any time and the synchronizers take them
-set_false_path -hold -from [get_ports {core_rst_n phy_rst_n}]
+# The shift mode holds them high and skips both lines.
+if {!$resets_held} {
+    # Bound the raw resets to one core period, because they have no clock of their own
+    set_max_delay -ignore_clock_latency 900 -from [get_ports {core_rst_n phy_rst_n}]
+    # Drop hold on the raw resets, since they change at any time and the synchronizers take them
+    set_false_path -hold -from [get_ports {core_rst_n phy_rst_n}]
+}
 
 # Crossings between core_clk and phy_clk
 # Only Gray pointers and FIFO words cross. A core_clk pointer can step every 900 ps, so each value

@@ -8,6 +8,9 @@ create_clock -name phy_clk -period 1876 [get_ports phy_clk]
 # shift paths into the scan inputs, and setup repair covers the reset pins' paths that test_mode
 # opens in the shift mode. The sign-off modes hold both at 0 or 1.
 
+# Bound the raw resets, which change at any time
+set resets_held 0
+
 # Time the PHY port from the phy_clk pin edge, where the PHY launches and captures
 set phy_from_pin 1
 

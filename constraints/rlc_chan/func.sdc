@@ -9,6 +9,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold test_mode at 0, so that the logic takes its resets from the synchronizers
 set_case_analysis 0 [get_ports test_mode]
 
+# Bound the raw resets, which change at any time
+set resets_held 0
+
 # Time the PHY port from the phy_clk pin edge, where the PHY launches and captures
 set phy_from_pin 1
 

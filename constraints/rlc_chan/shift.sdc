@@ -9,6 +9,11 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode at 1, so that the reset pins reach the logic past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold the raw resets high, since the scan protocol keeps every reset deasserted while scan_en is
+# high. The tester drives them only in capture cycles, which no mode of these constraints times.
+set_case_analysis 1 [get_ports {core_rst_n phy_rst_n}]
+set resets_held 1
+
 # Time the PHY port from the mean clock arrival like the other ports, since it carries nothing while the chains shift
 set phy_from_pin 0
 

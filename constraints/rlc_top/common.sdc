@@ -64,11 +64,14 @@ foreach channel {0 1 2 3} {
 # Resets
 # The raw resets go to the top's core reset synchronizer and to the partitions, which take
 # them through synchronizers of their own and bound them again from their pins.
+# The shift mode holds them high and skips both lines.
 set raw_resets [get_ports {core_rst_n phy_rst_n0 phy_rst_n1 phy_rst_n2 phy_rst_n3}]
-# Bound the raw resets to one core period, because they have no clock of their own
-set_max_delay -ignore_clock_latency 900 -from $raw_resets
-# Drop hold on the raw resets, since they change at any time and the synchronizers take them
-set_false_path -hold -from $raw_resets
+if {!$resets_held} {
+    # Bound the raw resets to one core period, because they have no clock of their own
+    set_max_delay -ignore_clock_latency 900 -from $raw_resets
+    # Drop hold on the raw resets, since they change at any time and the synchronizers take them
+    set_false_path -hold -from $raw_resets
+}
 
 # Scan ports
 # Chains 0 to 3 are the top's own, on core_clk. Chains 4 + 8N to 11 + 8N are chains 0 to 7

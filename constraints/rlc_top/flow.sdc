@@ -11,6 +11,9 @@ create_clock -name phy_clk3 -period 1876 [get_ports phy_clk3]
 # shift paths into the scan inputs, and setup repair covers the reset pins' paths that test_mode
 # opens in the shift mode. The sign-off modes hold both at 0 or 1.
 
+# Bound the raw resets, which change at any time
+set resets_held 0
+
 # Scan ports carry no data in this mode, but the scan inputs of the flops stay timed.
 # The partitions take 300 ps at their own pins, which leaves 200 ps for the route here.
 set scan_input_delay 100

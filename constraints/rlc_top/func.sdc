@@ -12,6 +12,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold test_mode at 0, so that the logic takes its resets from the synchronizers
 set_case_analysis 0 [get_ports test_mode]
 
+# Bound the raw resets, which change at any time
+set resets_held 0
+
 # Scan ports carry no data in this mode, but the scan inputs of the flops stay timed.
 # The partitions take 300 ps at their own pins, which leaves 200 ps for the route here.
 set scan_input_delay 100

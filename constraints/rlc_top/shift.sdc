@@ -12,6 +12,11 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode at 1, so that the reset pins reach the logic past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold the raw resets high, since the scan protocol keeps every reset deasserted while scan_en is
+# high. The tester drives them only in capture cycles, which no mode of these constraints times.
+set_case_analysis 1 [get_ports {core_rst_n phy_rst_n0 phy_rst_n1 phy_rst_n2 phy_rst_n3}]
+set resets_held 1
+
 # The tester takes 4 ns of each scan path at these pins
 set scan_input_delay 4000
 set scan_output_delay 4000
