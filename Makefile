@@ -183,8 +183,9 @@ ci:
 
 # Sign-off: both levels from their layouts, then the project's own checks
 # Every step runs, and the target fails if any of them failed. The two runs go one after the
-# other at twelve jobs, since the partition's run alone takes up to 38 GB at that count.
-SIGNOFF_STEPS = "signoff run signoff/rlc_chan.toml -j 12" "signoff run signoff/rlc_top.toml -j 12" \
+# other at twelve jobs, since the partition's run alone takes up to 38 GB at that count, and each
+# writes its figures to runs/signoff.csv.
+SIGNOFF_STEPS = "signoff run signoff/rlc_chan.toml -j 12 --record" "signoff run signoff/rlc_top.toml -j 12 --record" \
   "$(MAKE) checks" "$(MAKE) clock-checks" "$(MAKE) flat-timing" "$(MAKE) scan-sim" \
   "$(MAKE) eqcheck" "$(MAKE) fourstate" "$(MAKE) ir-sources-check"
 .PHONY: signoff
