@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=mixed +seed=1",
       "+test=hazard +seed=2",
-      "+test=shadow +seed=3",
+      "+test=shadow +seed=33 +seeds=8",
       "+test=stall +seed=4",
       "+test=ecc +seed=5",
       "+test=timing +seed=6",

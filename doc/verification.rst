@@ -113,13 +113,12 @@ plus arguments                                                            what t
                                                                           in either order, in one lane and across lanes, two updates of one
                                                                           index, update-update-lookup, random traffic on eight indexes,
                                                                           lookups of indexes queued behind a deep region of the other lane,
-                                                                          and 96 updates of 48 indexes per channel with lookups of them from
-                                                                          both lanes, so that every shadow entry is used; shadow credits
+                                                                          96 updates of 48 indexes per channel with lookups of them from
+                                                                          both lanes, so that every shadow entry is used, and shadow entries
+                                                                          reused while hits of them are in flight (below); shadow credits
                                                                           again at the end
-``+test=shadow +seed=3``                                                  a lookup right after an update of the same index on the same
-                                                                          lane is valid within 12 cycles, on an idle block, while the
-                                                                          other lane backlogs the channel with lookups and updates, and
-                                                                          behind a channel register read, for every lane and channel
+``+test=shadow +seed=33 +seeds=8``                                        the shadow-hit bound (below) for seeds 33 to 40, and the two
+                                                                          directed cases
 ``+test=stall +seed=4``                                                   each result lane in turn held not ready for 6,000 cycles while
                                                                           both lanes offer; the other keeps 90% of the rate it had alone,
                                                                           and the held lane stops at exactly 128 packets. Then bursts of
@@ -161,6 +160,55 @@ entry that the first round fails to free shows as a missing credit in the
 second. It does the same again after the rest of its traffic, so that an
 entry that a lookup hit and that is then never freed shows as well. The first
 of these two rounds uses every entry of each lane again.
+
+Shadow-hit latency
+------------------
+
+The shadow run sends an update, up to three register reads of the same
+channel and a lookup of the updated index on one lane, and measures the
+cycles from the lookup's accept to its valid result. It holds a lookup to the
+12-cycle bound when the lookup was accepted within 20 cycles of its update's
+last flit, no older lookup of its lane was outstanding, and the result lane
+stayed ready from the accept on.
+
+The random part probes every lane and channel on an idle block, then against
+a backlog of lookups and updates of the other lane, with and without a
+register read ahead of the lookup. ``+seeds=N`` repeats it for seeds ``s`` to
+``s + N - 1`` in one simulation. The first pass runs on a fresh block, so it
+matches a run with ``+seeds=1``, and each later pass reseeds the generator
+and starts from the state that the pass before left. Two directed cases
+follow.
+
+============================================== ============================================================
+case                                           traffic
+============================================== ============================================================
+three register reads                           update, three register reads and lookup on one lane, while
+                                               the other lane streams hits and updates of two hot indexes,
+                                               or lookups and updates, to the same channel, for every lane
+                                               and channel
+other lane filling the window                  update, one register read and lookup, while the other lane
+                                               keeps the channel's window full with 70% lookups and 30%
+                                               updates, so that its updates reach the channel in bursts
+============================================== ============================================================
+
+The run prints one line for each seed and case, such as
+``shadow: seed 33 worst 13 cycles over 256 hits``, and a line for each of the
+first eight late hits of a group. Each group with a late hit fails the run
+once, with the count of late hits and the worst latency, so that every group
+is reported before the error limit can stop the run. A group fails as well
+when too few hits met the conditions.
+
+Shadow entry reuse
+------------------
+
+The hazard run keeps 29 updates of lane 0 in each channel for 3,000 cycles
+while both lanes look up the oldest of them until its last write has left.
+The bench sees how far each update's writes have come from the serial and
+lane that its data carries on ``dfiN_wrdata``. The next updates of both lanes
+are offered when the oldest update's writes reach bank 12, 13 or 14, so that
+they take shadow entries freed a few cycles before, while hits of those
+entries are still on their way to the shadow. A hit that read a reused entry
+would return another index's data, which the reference model rejects.
 
 Full result pool
 ----------------
@@ -206,12 +254,8 @@ check prints a line that starts with ``ERROR``. After 20 errors, or when the
 watchdog expires at 400 us, the run stops with ``BENCH FAIL``. The workload
 prints ``FIGURE read_results_per_kcycle N``, which must reach 1,875, and
 ``FIGURE cycles N``. The drain check prints how many cycles into the idle
-time the last DRAM write came. The shadow run prints the worst latency it
-measured.
-It holds a lookup to the 12-cycle bound when the lookup was accepted within
-20 cycles of its update's last flit, no older lookup of its lane was
-outstanding, and the result lane stayed ready from the accept on. It fails
-when fewer than 100 lookups meet these conditions.
+time the last DRAM write came. The shadow run prints the worst latency of
+each seed and case, and the total over the run.
 
 A failed check uses ``$display`` and the closing line rather than
 ``$error``, because the simulator stops at the first ``$error`` before the
@@ -223,7 +267,9 @@ What the bench does not check
 * Scan chains and test mode. ``scan_en`` and ``test_mode`` stay low and
   ``scan_out`` is not read.
 * Counter saturation of BAD_REQUESTS and the ECC counters, which needs
-  2^32 events.
+  2^32 events. A fault that stops a counter one short of its full value, or
+  lets it wrap from the full value, shows only after about 4.3 billion
+  corrected lookups of one channel, which is hours of simulation.
 * The exact cycle in which a TIMING write starts to apply. The bench only
   checks commands against the lower of the old and new values until the
   write has certainly arrived.
@@ -235,10 +281,28 @@ What the bench does not check
 * Result data of lookups that were lost to a core reset, since they return
   nothing.
 * Timing margins inside the block that the ports cannot show. These are the
-  length of the stop chains that clear the crossing pointers in a reset,
+  length of the stop chains that clear the crossing pointers in a reset
+  (the pop side of a crossing stops through its own synchronizer no later
+  than the cleared push pointer can reach it, and both sides are clear long
+  before the 100 ns minimum ends, so a chain of three cycles instead of
+  eight changes nothing at the ports),
   the reset synchronizer delay in a simulation without metastability, and
   the number of cycles in which lost reads retire, which always ends inside
   the 100 ns minimum reset.
+* A register clocked half a cycle early. The window's payload registers
+  take the same inputs at the falling edge as at the next rising edge,
+  because those inputs change only at rising edges of ``core_clk``, and no
+  reader uses an entry in the cycle in which it is written. An inverted
+  clock on their clock gate only loses half a cycle of setup time, which the
+  timing checks see and a simulation without delays does not.
+* A bank timer's value after reset. Any value of 34 or more frees the bank,
+  so a start value of 62 instead of 63 frees it in the same cycle.
+* A shadow entry freed at the moment a hit of it still waits, when no
+  update reuses it in the next two cycles. Hits reach the shadow's port at
+  most one a cycle, as packets do, so they rarely wait more than a cycle or
+  two, and the top sends a new update only a few cycles after the credit
+  returns. The reuse case above offers updates close to each release, but
+  it does not meet that window every time.
 * Guards that another unit makes redundant. The PHY sequencer keeps the
   row cycle even if the bank selector's timers run long, and the bank
   selector never gives a read or write the bank that it refreshes in the

@@ -333,6 +333,9 @@ module rlc_tb;
   bit core_reset_flushed = 1;
   int low_count [4] = '{default: 0};
 
+  // Last bank written for each update, by channel, lane and serial
+  int written_bank [4][logic [32:0]];
+
   // Lookups lost to PHY resets
   int lost_lookups = 0;
 
@@ -340,6 +343,10 @@ module rlc_tb;
   int probes_checked = 0;
   int probes_skipped = 0;
   int probe_worst = 0;
+  int probes_late = 0;
+  int group_checked = 0;
+  int group_worst = 0;
+  int group_late = 0;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -433,6 +440,12 @@ module rlc_tb;
       if (!core_rst_n || !phy_rst_n[c]) low_count[c] <= low_count[c] + 1;
       else low_count[c] <= 0;
       quiet[c] <= (!core_rst_n || !phy_rst_n[c]) && low_count[c] >= 4;
+    end
+
+    // Note how far the writes of each update have come, by the serial and lane that its data carries
+    always @(negedge phy_clk[c]) begin
+      if (dfi_cmd0_valid[c] === 1'b1 && dfi_cmd0_write[c] === 1'b1)
+        written_bank[c][{dfi_wrdata[c][32], dfi_wrdata[c][31:0]}] = int'(dfi_cmd0_bank[c]);
     end
   end
 
@@ -711,9 +724,16 @@ module rlc_tb;
           int latency = int'(cycle - packet.accept_cycle);
           if (packet.probe_eligible && ready_low_cycle[packet.lane] < packet.accept_cycle) begin
             probes_checked++;
+            group_checked++;
             if (latency > probe_worst) probe_worst = latency;
-            if (latency > 12) fail($sformatf("shadow hit of 0x%05h on lane %0d valid %0d cycles after its accept in cycle %0d, its update's last flit in cycle %0d",
-                                             packet.index, packet.lane, latency, packet.accept_cycle, packet.update.last_cycle));
+            if (latency > group_worst) group_worst = latency;
+            if (latency > 12) begin
+              probes_late++;
+              group_late++;
+              if (group_late <= 8)
+                $display("shadow: late hit of 0x%05h on lane %0d valid %0d cycles after its accept in cycle %0d, its update's last flit in cycle %0d",
+                         packet.index, packet.lane, latency, packet.accept_cycle, packet.update.last_cycle);
+            end
           end
           else probes_skipped++;
         end
@@ -1227,12 +1247,65 @@ module rlc_tb;
       settle();
     end
 
+    for (int c = 0; c < 4; c++) shadow_reuse(c, 3000);
+
     // Count the credits again after the traffic. The first round uses every
     // entry, so that an entry that a lookup hit and that is never freed
     // afterwards shows as a missing credit in the second.
     $display("hazard: every shadow credit back after the traffic");
     shadow_credits();
     shadow_credits();
+  endtask
+
+  // Bank that the writes of an update have reached, or -1
+  function automatic int walk_bank(int c, rlc_packet packet);
+    logic [32:0] key = {1'(packet.lane), 32'(packet.serial)};
+    if (packet.last_cycle < 0 || !written_bank[c].exists(key)) return -1;
+    return written_bank[c][key];
+  endfunction
+
+  // Keep 29 updates of lane 0 in a channel while both lanes look up the oldest one until its last
+  // write has left. The next updates of both lanes are offered as the oldest update's writes reach
+  // bank 12, 13 or 14, so that they take shadow entries freed a few cycles before, while hits of
+  // those entries are still on their way to the shadow's port.
+  task automatic shadow_reuse(int c, int cycles);
+    rlc_packet flight [$];
+    int sent = 0;
+    int trigger = 12;
+    bit triggered = 0;
+    bit waiting;
+    $display("hazard: lane 0 reuses shadow entries of channel %0d while both lanes look up its oldest update", c);
+    for (int t = 0; t < cycles; t++) begin
+      // Retire the oldest update once its last write is seen
+      while (flight.size() > 0 && walk_bank(c, flight[0]) == 15) begin
+        void'(flight.pop_front());
+        triggered = 0;
+        trigger = 12 + $urandom_range(2);
+      end
+
+      // Offer the next updates, replacing a lookup that has not been offered yet
+      waiting = pending[0].size() > 0 && pending[0][0].opcode == OPCODE_UPDATE;
+      if (!waiting && (flight.size() < 29 || (!triggered && walk_bank(c, flight[0]) >= trigger))) begin
+        rlc_packet write = update(0, {18'h16000 + 18'(sent % 40), 2'(c)});
+        triggered = flight.size() >= 29;
+        if (triggered) begin
+          pending[1].delete();
+          send(update(1, {18'h17000 + 18'(sent % 40), 2'(c)}));
+        end
+        pending[0].delete();
+        send(write);
+        flight.push_back(write);
+        sent++;
+      end
+
+      // Look up the oldest update from both lanes
+      for (int lane = 0; lane < 2; lane++) begin
+        if (pending[lane].size() == 0 && flight.size() > 0) send(lookup(lane, flight[0].index));
+      end
+      @(posedge core_clk);
+    end
+    settle();
+    $display("hazard: channel %0d took %0d updates of lane 0", c, sent);
   endtask
 
   // Hold every channel's writes in a PHY reset and count the updates that each lane accepts
@@ -1274,10 +1347,8 @@ module rlc_tb;
     settle();
   endtask
 
-  // Send an update and a lookup of its index once the lane has no lookup outstanding
-  task automatic probe(int lane, logic [19:0] x, bit with_read);
-    rlc_packet write = update(lane, x);
-    rlc_packet read = lookup(lane, x);
+  // Wait until a lane has no lookup outstanding and nothing left to offer
+  task automatic wait_lookups(int lane);
     int waited = 0;
     while (waited < 3000) begin
       bit busy = 0;
@@ -1286,16 +1357,40 @@ module rlc_tb;
       @(posedge core_clk);
       waited++;
     end
+  endtask
+
+  // Send an update, register reads of its channel and a lookup of its index once the lane has no lookup outstanding
+  task automatic probe(int lane, logic [19:0] x, int reads, int gap = -1);
+    rlc_packet write = update(lane, x);
+    rlc_packet read = lookup(lane, x);
+    wait_lookups(lane);
     read.probe = 1;
     read.update = write;
     send(write);
-    if (with_read) send(config_read(lane, channel_register(int'(x[1:0]), REG_REFRESH)));
+    for (int k = 0; k < reads; k++) send(config_read(lane, channel_register(int'(x[1:0]), REG_REFRESH)));
     send(read);
-    run(20 + $urandom_range(20));
+    if (gap < 0) run(20 + $urandom_range(20));
+    else run(gap);
   endtask
 
-  // Shadow-hit latency test
-  task automatic test_shadow();
+  // Start counting the latency of a group of hits
+  function automatic void open_group();
+    group_checked = 0;
+    group_worst = 0;
+    group_late = 0;
+  endfunction
+
+  // Report the worst latency of a group of hits
+  function automatic void close_group(string name, int least);
+    $display("shadow: %s worst %0d cycles over %0d hits", name, group_worst, group_checked);
+    if (group_late > 0)
+      fail($sformatf("shadow: %s, %0d of %0d hits valid more than 12 cycles after their accept, worst %0d", name,
+                     group_late, group_checked, group_worst));
+    if (group_checked < least) fail($sformatf("shadow: %s, only %0d hits could be checked", name, group_checked));
+  endfunction
+
+  // Probe every lane and channel on an idle block and against a backlog of the other lane
+  task automatic shadow_random();
     $display("shadow: update then lookup of one index on an idle block");
     for (int k = 0; k < 32; k++) probe((k / 4) % 2, {18'h12000 + 18'(k), 2'(k % 4)}, 0);
     settle();
@@ -1316,8 +1411,81 @@ module rlc_tb;
       settle();
       channel_mask[other] = 4'hF;
     end
-    $display("shadow: %0d hits checked, %0d not counted, worst %0d cycles", probes_checked, probes_skipped, probe_worst);
-    if (probes_checked < 100) fail($sformatf("only %0d shadow hits could be checked", probes_checked));
+  endtask
+
+  // Put three register reads between the update and the lookup while the other lane streams to the channel
+  task automatic shadow_behind_reads();
+    open_group();
+    for (int pass = 0; pass < 16; pass++) begin
+      int c = pass % 4;
+      int lane = (pass / 4) % 2;
+      int other = 1 - lane;
+      if (pass < 8) begin
+        hot_percent = 90;
+        hot_count = 2;
+        set_mix(other, 60, 40, 0, 0);
+      end
+      else begin
+        hot_percent = 10;
+        hot_count = 4;
+        set_mix(other, 80, 20, 0, 0);
+      end
+      $display("shadow: lane %0d update, three register reads and lookup of channel %0d while lane %0d streams %s", lane, c,
+               other, (pass < 8) ? "hits and updates" : "lookups and updates");
+      preload_percent = 30;
+      channel_mask[other] = 4'(1 << c);
+      auto_on[other] = 1;
+      run(200);
+      for (int k = 0; k < 12; k++) probe(lane, {18'h12400 + 18'(16 * pass + k), 2'(c)}, 3, k % 6);
+      auto_on[other] = 0;
+      settle();
+      channel_mask[other] = 4'hF;
+    end
+    close_group("update, three register reads and lookup against a stream of the other lane", 96);
+  endtask
+
+  // Put one register read between the update and the lookup while the other lane fills the
+  // channel's window with updates and lookups, so that its packets wait for room and then reach
+  // the channel in bursts that carry updates
+  task automatic shadow_behind_updates();
+    open_group();
+    hot_percent = 0;
+    preload_percent = 30;
+    for (int pass = 0; pass < 8; pass++) begin
+      int c = pass % 4;
+      int lane = pass / 4;
+      int other = 1 - lane;
+      $display("shadow: lane %0d update, register read and lookup of channel %0d while lane %0d fills the window",
+               lane, c, other);
+      channel_mask[other] = 4'(1 << c);
+      set_mix(other, 70, 30, 0, 0);
+      auto_on[other] = 1;
+      run(600);
+      for (int k = 0; k < 24; k++) probe(lane, {18'h12800 + 18'(32 * pass + k), 2'(c)}, 1, k % 8);
+      auto_on[other] = 0;
+      settle();
+      channel_mask[other] = 4'hF;
+    end
+    close_group("update, register read and lookup while the other lane fills the window", 96);
+  endtask
+
+  // Shadow-hit latency test
+  task automatic test_shadow();
+    int seeds = 1;
+    void'($value$plusargs("seeds=%d", seeds));
+    for (int k = 0; k < seeds; k++) begin
+      if (k > 0) begin
+        void'($urandom(seed + k));
+        $display("shadow: random part again with seed %0d", seed + k);
+      end
+      open_group();
+      shadow_random();
+      close_group($sformatf("seed %0d", seed + k), 100);
+    end
+    shadow_behind_reads();
+    shadow_behind_updates();
+    $display("shadow: %0d hits checked, %0d not counted, %0d late, worst %0d cycles", probes_checked, probes_skipped,
+             probes_late, probe_worst);
   endtask
 
   // Stalled result lane test
