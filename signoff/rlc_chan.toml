@@ -75,11 +75,5 @@ from = ["core_rst_n", "phy_rst_n"]
 modes = ["func"]
 reason = "the raw resets reach only u_core_reset_sync, u_chan_core_reset_sync and u_chan_phy_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "phy_rst_n"]
-modes = ["shift"]
-reason = "the shift mode holds the reset pins high, as the scan protocol does while scan_en is high; test_mode passes them straight to the logic, and scan_en holds every flop to its scan input"
-
 [power]
 workload = "test=workload"

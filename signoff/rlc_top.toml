@@ -78,11 +78,5 @@ to = ["u_chan*"]
 modes = ["func"]
 reason = "each partition takes the raw resets through synchronizers of its own, which its own sign-off checks"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "phy_rst_n*"]
-modes = ["shift"]
-reason = "the shift mode holds the reset pins high, as the scan protocol does while scan_en is high; test_mode passes them straight to the logic, and scan_en holds every flop to its scan input"
-
 [power]
 workload = "test=workload"
