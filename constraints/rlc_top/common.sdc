@@ -25,7 +25,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The step that writes the timing views sets WRITING_VIEWS to 1 and so leaves the drivers out,
+# because write_timing_model adds the clock port's driver to every arc of the view.
+set writing_views [expr {[info exists ::env(WRITING_VIEWS)] && $::env(WRITING_VIEWS) eq "1"}]
+if {!$writing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Find the mean clock arrival at the registers

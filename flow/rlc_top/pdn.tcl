@@ -9,7 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build rails, straps and mesh
 # The M6 to M7 and M8 to M9 vias get wider cut pitches, since the default arrays break the
 # via spacing rules.
-define_pdn_grid -name core -voltage_domains CORE
+# The M9 straps become the block's supply pins, where the chip's bumps feed it.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
