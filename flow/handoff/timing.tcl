@@ -50,12 +50,7 @@ if {[catch {link_design $top} message]} {
 # nets are nominal apart from the SRAMs' 10%. Port delays count from the clock pin edge,
 # because the mean arrival at the registers is unknown to a view.
 set ::env(WRITING_VIEWS) 1
-rename set_driving_cell handoff_set_driving_cell
-proc set_driving_cell {args} {}
-set failed [catch {read_sdc $::env(FLOW_SDC_FILE)} message]
-rename set_driving_cell ""
-rename handoff_set_driving_cell set_driving_cell
-if {$failed} {
+if {[catch {read_sdc $::env(FLOW_SDC_FILE)} message]} {
   stop "can't read $::env(FLOW_SDC_FILE): $message"
 }
 set_propagated_clock [all_clocks]

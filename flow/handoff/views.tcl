@@ -37,16 +37,10 @@ if {[[ord::get_db_block] getName] ne $level} {
 }
 
 # Read the functional constraints without the ports' driving cells
-# write_timing_model counts the clock port's driving cell into every arc. The partition's
-# constraints leave the cells out under WRITING_VIEWS, and the top's have no such switch, so the
-# command is set aside while they are read.
+# write_timing_model counts the clock port's driving cell into every arc, and both levels'
+# constraints leave the cells out under WRITING_VIEWS.
 set ::env(WRITING_VIEWS) 1
-rename set_driving_cell handoff_set_driving_cell
-proc set_driving_cell {args} {}
-set failed [catch {read_sdc $::env(FLOW_SDC_FILE)} message]
-rename set_driving_cell ""
-rename handoff_set_driving_cell set_driving_cell
-if {$failed} {
+if {[catch {read_sdc $::env(FLOW_SDC_FILE)} message]} {
   stop "can't read $::env(FLOW_SDC_FILE): $message"
 }
 set_propagated_clock [all_clocks]
