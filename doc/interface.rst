@@ -78,6 +78,13 @@ by four data flits. Data flit ``k`` (0 to 3) carries entry bits
 ``[64k+63:64k]``. The lane may hold ``ready`` low between the flits of an
 update.
 
+After the last flit of an update, or of a configuration packet for a
+channel register, the lane holds ``ready`` low until that packet has
+left for its channel, which takes at least two cycles. Lookups, bad
+requests and packets for the top's registers are taken without this
+wait. So no update or register packet of a lane stands ahead of a
+lookup that the lane has accepted.
+
 Result lanes
 ------------
 
@@ -160,7 +167,9 @@ lane, before the update's 16 writes can have left (they take at least
 When no older lookup of its lane is outstanding and ``resL_ready`` is
 high, a shadow hit's result is valid on ``resL_`` at most 12 cycles
 after the cycle in which its header was accepted. This holds whatever
-the other lane is doing and with update walks in progress.
+the other lane is doing and with update walks in progress. The time for
+which the lane holds ``ready`` low behind an update or a register
+packet comes before the accept and does not count.
 
 Throughput
 ----------
@@ -320,7 +329,13 @@ order, and the top restores the lane's order by slot.
 
 When packets of both lanes wait for one ``rq_`` port, the top offers
 the lanes in turn, so that one lane's backlog delays a packet of the
-other lane by at most one cycle.
+other lane by at most one cycle. In a cycle in which both bits of
+``rq_ready`` are low, the top keeps offering the same packet, so the
+pause delays only that packet and passes the port to neither lane.
+
+The partition may hold both bits of ``rq_ready`` low for one cycle so
+that a waiting walk read can use the shadow memory. It does so at most
+once for each update walk.
 
 The top holds 32 shadow credits for each lane and channel. It sends an
 update only with a credit of its lane, and each ``rsL_credit`` pulse

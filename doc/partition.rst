@@ -14,9 +14,10 @@ Units
 module              domain              function
 =================== =================== ==========================================================
 rlc_chan            both                the partition; instantiates the units, resets and scan ports
-rlc_intake          core_clk            accepts ``rq_`` packets, writes update data into the shadow,
+rlc_intake          core_clk            accepts ``rq_`` packets, passes update data to the shadow,
                                         matches lookups against the shadow tags, queues other
-                                        arrivals in the overflow queue (two regions of 64)
+                                        arrivals in the overflow queue (two regions of 64), pauses
+                                        ``rq_ready`` for a waiting walk read
 rlc_window          core_clk            ``WINDOW_DEPTH`` entries of pending reads and updates,
                                         searched by index on every arrival, ordering rules below
 rlc_bank_select     core_clk            per-bank row-cycle timers, the one-cycle claim loop,
@@ -111,8 +112,35 @@ until the ``wr_done`` of its write to bank 15 arrives. A lookup that reaches the
 has missed the shadow at intake, so no update of its index was in
 flight when it arrived. A shadow entry is freed, and its credit
 returned, when the ``wr_done`` of its update has arrived and no bypass
-read of the entry is still waiting for the port. Bypass reads are
-served from one queue for each lane, the lanes in turn, so that a hit of
-one lane waits for at most one hit of the other lane and one walk read.
+read of the entry is still on its way to the port.
 Intake sequence numbers are given at the channel's intake, because that
 is where the order of two updates of one index is decided.
+
+Shadow port
+-----------
+
+The shadow memory has one port. Every packet that uses it uses it
+exactly three cycles after its transfer on ``rq_``, and the partition
+takes at most one packet a cycle, so two packets never want the port in
+the same cycle and no read waits.
+
+=================== =================================================================
+packet              use of the port in the third cycle after its transfer
+=================== =================================================================
+update              writes its data, held for two cycles behind the intake register
+lookup, shadow hit  reads the entry that its index matched
+configuration read  takes the cycle without using the memory
+lookup, miss        none
+configuration write none
+=================== =================================================================
+
+An update's index tag is still recorded on arrival, so a lookup right
+behind it hits, and its read follows the write by at least a cycle. A
+walk can't read an entry before its write either, because the update
+enters the window only after its descriptor stage.
+
+A walk read takes a cycle that no packet uses. Once it has waited two
+cycles, the intake holds both bits of ``rq_ready`` low for one cycle,
+which leaves the port free three cycles later. This happens at most once
+for each update walk, and it delays only the packet that the top then
+offers.

@@ -138,17 +138,18 @@ cycle  stage
 ====== ===============================================================
 
 The result stage lets the far lane's results cross the band in a cycle
-of their own. The other lane's packet can take the ``rq_`` port for one
-cycle, and a walk read can take the shadow port for one more, so the
-worst case of a lone hit is 11. Each packet of its own lane that waits
-ahead of it at the same ``rq_`` port adds one cycle when the other lane
-streams to that channel, because the port takes the lanes in turn.
-Updates and configuration writes are acknowledged at steering, channel
-register reads pass the overflow queue, and an update is taken from the
-lane only with a shadow credit, so no older packet of the lane that is
-not a lookup holds a hit for long. The bench's latency run measures the
-worst case with the other lane backlogged and update walks in progress,
-and it reached 12 cycles, the bound, on two seeds of four.
+of their own. A lane holds its ready low after an update or a channel
+register packet until that packet has left on ``rq_``, so no packet of
+the hit's own lane waits ahead of it there. The other lane's packet can
+take the ``rq_`` port for one cycle. Every packet uses the shadow port
+exactly three cycles after its transfer, so the hit never waits at the
+shadow port. A walk read that has waited two cycles holds ``rq_ready``
+low for one cycle, which can delay the hit by one more. The worst case
+of a lone hit is therefore 10 cycles without a walk pause and 11 with
+one. The bench's latency run measures eight seeds and the directed
+cases, with the other lane streaming lookups, updates or register reads,
+both lanes sending at once and update walks in progress, and it reached
+10 cycles in every one of them.
 
 Boundary budgets
 ----------------

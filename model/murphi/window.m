@@ -11,6 +11,7 @@ const
   ISSUED_DEPTH: 2;
   RET_DEPTH: 4;
   LANE_DEPTH: 4;
+  -- uses of the shadow port that may wait, more than one only in variant 5
   BYPASS_DEPTH: 3;
 
   -- packets offered in one run
@@ -20,13 +21,13 @@ const
   LOOKUPS_IN_FLIGHT: 2;
 
   -- cycles from lane acceptance to the result of a shadow hit
-  HIT_LIMIT: 4;
+  HIT_LIMIT: 3;
 
   -- 0 as specified, 1 no admission rule, 2 no walk rule,
   -- 3 shadow freed at walk end, 4 no new walk after a PHY reset,
-  -- 5 walk reads ahead of bypass reads at the shadow port,
+  -- 5 walk reads ahead of packets at the shadow port,
   -- 6 shadow entry freed at wr_done with a bypass read pending,
-  -- 7 hit bound also behind an update that waits for a credit
+  -- 7 no lane hold behind an update that has not been sent
   VARIANT: 0;
 
 type
@@ -82,7 +83,7 @@ type
     sid: shadow_id_t;
     next_bank: bank_t;
     data_ready: boolean;
-    read_waited: boolean;
+    read_wait: 0..3;
   end;
 
   shadow_entry_t: record
@@ -90,9 +91,11 @@ type
     released: boolean;
     version: version_t;
     lane: lane_t;
+    written: boolean;
   end;
 
   bypass_t: record
+    write: boolean;
     lane: lane_t;
     seq: seq_t;
     sid: shadow_id_t;
@@ -136,6 +139,7 @@ var
   issued_count: 0..ISSUED_DEPTH;
   bank_busy: array [bank_t] of boolean;
   turn: lane_t;
+  paused: boolean;
 
   -- crossings and DRAM
   commands: array [0..CMD_DEPTH-1] of command_t;
@@ -213,7 +217,7 @@ end;
 -- Free a shadow entry once no bypass read of it is pending
 procedure release_shadow(i: shadow_id_t);
 begin
-  if VARIANT != 6 & exists k: 0..BYPASS_DEPTH-1 do k < bypass_count & bypass[k].sid = i end then
+  if VARIANT != 6 & exists k: 0..BYPASS_DEPTH-1 do k < bypass_count & !bypass[k].write & bypass[k].sid = i end then
     shadow[i].released := true;
   else
     free_shadow(i);
@@ -436,7 +440,7 @@ begin
       window[w].state := WALKING;
       window[w].next_bank := 0;
       window[w].data_ready := false;
-      window[w].read_waited := false;
+      window[w].read_wait := 0;
     elsif window[w].state = WALKED & VARIANT = 4 then
       release_shadow(window[w].sid);
       free_window(w);
@@ -500,7 +504,10 @@ begin
   end;
 end;
 
--- Serve one shadow read, a walk read that has waited first
+-- Serve the shadow port
+-- Each packet uses the port in its own cycle, one step after its transfer.
+-- A walk read takes a cycle that no packet uses. Once it has waited two
+-- cycles, the top sends nothing in the next cycle, which frees the port.
 procedure shadow_port();
 var done: boolean;
     walker: 0..WINDOW_SIZE;
@@ -514,18 +521,15 @@ begin
     end;
   end;
 
-  -- serve a walk read that has waited
-  if walker < WINDOW_SIZE then
-    if window[walker].read_waited | VARIANT = 5 | bypass_count = 0 then
-      window[walker].data_ready := true;
-      window[walker].read_waited := false;
-      done := true;
-    else
-      window[walker].read_waited := true;
-    end;
+  -- serve a walk read ahead of the packets in variant 5
+  if walker < WINDOW_SIZE & VARIANT = 5 then
+    assert shadow[window[walker].sid].valid "walk finds its shadow entry freed";
+    assert shadow[window[walker].sid].written "walk reads its entry before its write";
+    window[walker].data_ready := true;
+    done := true;
   end;
 
-  -- serve the oldest bypass read
+  -- serve the packet of this cycle, a write or a bypass read
   if !done & bypass_count > 0 then
     entry := bypass[0];
     for i := 0 to BYPASS_DEPTH-2 do
@@ -535,12 +539,34 @@ begin
     end;
     bypass_count := bypass_count - 1;
     undefine bypass[bypass_count];
-    assert shadow[entry.sid].valid & shadow[entry.sid].version = entry.version
-      "bypass read finds its shadow entry freed";
-    complete_lookup(entry.lane, entry.seq, entry.version, false);
-    if shadow[entry.sid].released
-       & !exists k: 0..BYPASS_DEPTH-1 do k < bypass_count & bypass[k].sid = entry.sid end then
-      free_shadow(entry.sid);
+    done := true;
+    if entry.write then
+      shadow[entry.sid].written := true;
+    else
+      assert shadow[entry.sid].valid & shadow[entry.sid].version = entry.version
+        "bypass read finds its shadow entry freed";
+      assert shadow[entry.sid].written "bypass read of an entry before its write";
+      complete_lookup(entry.lane, entry.seq, entry.version, false);
+      if shadow[entry.sid].released
+         & !exists k: 0..BYPASS_DEPTH-1 do k < bypass_count & !bypass[k].write & bypass[k].sid = entry.sid end then
+        free_shadow(entry.sid);
+      end;
+    end;
+  end;
+  assert bypass_count = 0 | VARIANT = 5 "two packets use the shadow port in one cycle";
+
+  -- serve a walk read in a free cycle, or count its wait
+  if walker < WINDOW_SIZE & VARIANT != 5 then
+    if !done then
+      assert shadow[window[walker].sid].valid "walk finds its shadow entry freed";
+      assert shadow[window[walker].sid].written "walk reads its entry before its write";
+      window[walker].data_ready := true;
+      window[walker].read_wait := 0;
+    elsif window[walker].read_wait = 2 then
+      paused := true;
+      window[walker].read_wait := 3;
+    elsif window[walker].read_wait < 2 then
+      window[walker].read_wait := window[walker].read_wait + 1;
     end;
   end;
 end;
@@ -559,7 +585,7 @@ begin
       if !older | VARIANT = 2 then
         window[i].state := WALKING;
         window[i].data_ready := false;
-        window[i].read_waited := false;
+        window[i].read_wait := 0;
       end;
     end;
   end;
@@ -608,6 +634,10 @@ var best_lane: 0..2;
 begin
   best_lane := 2;
   best_position := LANE_DEPTH;
+  if paused then
+    paused := false;
+    return;
+  end;
   for l: lane_t do
     p := LANE_DEPTH;
     for k := 0 to LANE_DEPTH-1 do
@@ -638,6 +668,7 @@ begin
       hit := shadow_youngest();
       if hit < SHADOW_SIZE & bypass_count < BYPASS_DEPTH then
         n := bypass_count;
+        bypass[n].write := false;
         bypass[n].lane := best_lane;
         bypass[n].seq := e.seq;
         bypass[n].sid := hit;
@@ -645,7 +676,7 @@ begin
         bypass_count := n + 1;
         lanes[best_lane].entries[best_position].hit := true;
       else
-        assert hit = SHADOW_SIZE "bypass queue overflow";
+        assert hit = SHADOW_SIZE "shadow port queue overflow";
         push_region(best_lane, LOOKUP, e.seq, 0);
       end;
     else
@@ -657,6 +688,13 @@ begin
       shadow[i].released := false;
       shadow[i].version := accepted_version;
       shadow[i].lane := best_lane;
+      shadow[i].written := false;
+      assert bypass_count < BYPASS_DEPTH "shadow port queue overflow";
+      n := bypass_count;
+      undefine bypass[n];
+      bypass[n].write := true;
+      bypass[n].sid := i;
+      bypass_count := n + 1;
       lane_update_max[best_lane] := accepted_version;
       push_region(best_lane, UPDATE, e.seq, i);
       lanes[best_lane].entries[best_position].done := true;
@@ -710,17 +748,25 @@ begin
   end;
 end;
 
+-- Check whether a lane holds its ready behind an update that has not been sent
+function lane_held(l: lane_t): boolean;
+begin
+  return VARIANT != 7 & exists k: 0..LANE_DEPTH-1 do
+           k < lanes[l].count & lanes[l].entries[k].op = UPDATE & !lanes[l].entries[k].sent
+         end;
+end;
+
 -- Check an offer against the budgets
 function offer_allowed(o: offer_t): boolean;
 begin
   switch o
     case NONE: return true;
     case LOOKUP0: return lookups_left > 0 & lookups_in_flight() < LOOKUPS_IN_FLIGHT
-                           & lanes[0].count < LANE_DEPTH;
+                           & lanes[0].count < LANE_DEPTH & !lane_held(0);
     case LOOKUP1: return lookups_left > 0 & lookups_in_flight() < LOOKUPS_IN_FLIGHT
-                           & lanes[1].count < LANE_DEPTH;
-    case UPDATE0: return updates_left > 0 & lanes[0].count < LANE_DEPTH;
-    case UPDATE1: return updates_left > 0 & lanes[1].count < LANE_DEPTH;
+                           & lanes[1].count < LANE_DEPTH & !lane_held(1);
+    case UPDATE0: return updates_left > 0 & lanes[0].count < LANE_DEPTH & !lane_held(0);
+    case UPDATE1: return updates_left > 0 & lanes[1].count < LANE_DEPTH & !lane_held(1);
   end;
   return false;
 end;
@@ -738,6 +784,7 @@ begin
   end;
   seen_max := 0;
   turn := 0;
+  paused := false;
   updates_left := UPDATES_TOTAL;
   lookups_left := LOOKUPS_TOTAL;
   resets_left := RESETS_TOTAL;

@@ -95,6 +95,7 @@ module rlc_chan
   logic                     walk_read_valid;
   logic [5:0]               walk_read_id;
   logic                     walk_read_grant;
+  logic                     walk_pause;
   logic                     walk_data_valid;
   logic [ENTRY_BITS-1:0]    shadow_data;
   logic [ENTRY_BITS-1:0]    walk_data;
@@ -193,6 +194,7 @@ module rlc_chan
     .packet_data      (packet_data),
     .packet_id        (packet_id),
     .hit              (hit),
+    .walk_pause       (walk_pause),
     .fast_release     (fast_release),
     .window_room      (window_room),
     .window_read_room (window_read_room),
@@ -222,9 +224,7 @@ module rlc_chan
   );
 
   // shadow
-  rlc_shadow #(
-    .BYPASS_DEPTH (FAST_DEPTH)
-  ) u_shadow (
+  rlc_shadow u_shadow (
     .clk             (core_clk),
     .rst             (core_rst),
     .scan_en         (scan_en),
@@ -241,6 +241,7 @@ module rlc_chan
     .walk_read_valid (walk_read_valid),
     .walk_read_id    (walk_read_id),
     .walk_read_grant (walk_read_grant),
+    .walk_pause      (walk_pause),
     .walk_data_valid (walk_data_valid),
     .read_data       (shadow_data),
     .fast_valid      (fast_valid),

@@ -26,6 +26,7 @@ module rlc_intake
   output logic [ENTRY_BITS-1:0] packet_data,
   input  logic [5:0]            packet_id,
   input  logic                  hit,
+  input  logic                  walk_pause,
   input  logic [1:0]            fast_release,
   input  logic                  window_room,
   input  logic [1:0]            window_read_room,
@@ -193,10 +194,12 @@ module rlc_intake
     end
   end
 
-  // Let the result release, which follows rs_ready, select last.
+  // Let the result release, which follows rs_ready, select last. Hold both
+  // lanes for one cycle when a walk read has waited two cycles, so that the
+  // shadow port is free for it three cycles later.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      ready_next[l] = region_ready[l] && (fast_release[l] ? fast_ready_released[l] : fast_ready_kept[l]);
+      ready_next[l] = region_ready[l] && (fast_release[l] ? fast_ready_released[l] : fast_ready_kept[l]) && !walk_pause;
     end
   end
 

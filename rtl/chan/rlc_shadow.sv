@@ -1,9 +1,7 @@
 // Write shadow
 module rlc_shadow
   import rlc_pkg::*;
-#(
-  parameter int BYPASS_DEPTH = 4
-) (
+(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -20,6 +18,7 @@ module rlc_shadow
   input  logic                  walk_read_valid,
   input  logic [5:0]            walk_read_id,
   output logic                  walk_read_grant,
+  output logic                  walk_pause,
   output logic                  walk_data_valid,
   output logic [ENTRY_BITS-1:0] read_data,
   output logic                  fast_valid,
@@ -34,7 +33,6 @@ module rlc_shadow
 
   localparam int HALF = SHADOW_ENTRIES / 2;
   localparam int HALF_BITS = $clog2(HALF);
-  localparam int QUEUE_BITS = $clog2(BYPASS_DEPTH);
 
   logic [17:0]               tag [SHADOW_ENTRIES];
   logic [SHADOW_ENTRIES-1:0] tag_valid;
@@ -63,6 +61,12 @@ module rlc_shadow
   logic [5:0]                release_id [2];
   logic [1:0]                release_valid;
   logic                      update_write;
+  logic                      write_delay_valid;
+  logic [5:0]                write_delay_id;
+  logic [ENTRY_BITS-1:0]     write_delay_data;
+  logic                      memory_write;
+  logic [5:0]                memory_write_id;
+  logic [ENTRY_BITS-1:0]     memory_write_data;
 
   logic                      bypass_valid;
   logic                      bypass_config;
@@ -74,22 +78,6 @@ module rlc_shadow
   logic [5:0]                bypass_id;
   logic                      bypass_request;
 
-  logic [TAG_BITS-1:0]       queue_tag [2][BYPASS_DEPTH];
-  logic [SLOT_BITS-1:0]      queue_slot [2][BYPASS_DEPTH];
-  logic                      queue_config [2][BYPASS_DEPTH];
-  logic [31:0]               queue_value [2][BYPASS_DEPTH];
-  logic [5:0]                queue_id [2][BYPASS_DEPTH];
-  logic [QUEUE_BITS-1:0]     queue_head [2];
-  logic [QUEUE_BITS-1:0]     queue_tail [2];
-  logic [QUEUE_BITS:0]       queue_count [2];
-  logic [BYPASS_DEPTH-1:0]   queue_occupied [2];
-  logic [1:0]                queue_waiting;
-  logic [1:0]                queue_push;
-  logic [1:0]                queue_pop;
-  logic [1:0]                lane_request;
-  logic                      serve_lane;
-  logic                      serve_turn;
-
   logic                      request_valid;
   logic                      request_walk;
   logic                      request_config;
@@ -98,11 +86,8 @@ module rlc_shadow
   logic [SLOT_BITS-1:0]      request_slot;
   logic [31:0]               request_value;
   logic [5:0]                request_id;
-  logic                      request_load;
-  logic                      read_now;
-  logic                      walk_waited;
+  logic [1:0]                walk_wait;
   logic                      choose_walk;
-  logic                      choose_bypass;
 
   logic                      data_valid;
   logic                      data_walk;
@@ -189,113 +174,72 @@ module rlc_shadow
   assign hit = bypass_valid && !bypass_config && bypass_match != '0;
   assign bypass_request = bypass_valid && (bypass_config || bypass_match != '0);
 
-  // Give an update's write the port first, because its data waits only in
-  // the intake register. Then comes a walk read that has waited a cycle, then
-  // a bypass read, then a new walk read. Bypass reads wait in one queue for
-  // each lane and the lanes take turns, so that a hit waits for at most one
-  // hit of the other lane. A configuration read takes its turn as a bypass
-  // read without using the memory.
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      queue_waiting[l] = queue_count[l] != '0;
-      lane_request[l] = queue_waiting[l] || (bypass_request && bypass_lane == l[0]);
-    end
-  end
-
-  assign read_now = request_valid && !update_write;
-  assign request_load = !request_valid || read_now;
-  assign choose_walk = request_load && walk_read_valid && (walk_waited || lane_request == 2'b00);
-  assign choose_bypass = request_load && !choose_walk && lane_request != 2'b00;
-  assign serve_lane = (lane_request == 2'b11) ? serve_turn : lane_request[1];
-  assign walk_read_grant = choose_walk;
-
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      queue_pop[l] = choose_bypass && serve_lane == l[0] && queue_waiting[l];
-      queue_push[l] = bypass_request && bypass_lane == l[0]
-                      && !(choose_bypass && serve_lane == l[0] && !queue_waiting[l]);
+  // Delay the update's write by two cycles
+  // The write then falls three cycles after the packet's transfer on rq_, the
+  // cycle in which a read transferred in its place would reach the memory, so
+  // no two packets want the port in one cycle. The tag was recorded on
+  // arrival, and no read of the entry can reach the memory before the write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_delay_valid <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      write_delay_valid <= update_write;
+      memory_write <= write_delay_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      walk_waited <= 1'b0;
-      serve_turn <= 1'b0;
-    end else begin
-      walk_waited <= walk_read_valid && !choose_walk;
-      if (choose_bypass) begin
-        serve_turn <= !serve_lane;
-      end
+    if (update_write) begin
+      write_delay_id <= packet_id;
+      write_delay_data <= packet_data;
+    end
+    if (write_delay_valid) begin
+      memory_write_id <= write_delay_id;
+      memory_write_data <= write_delay_data;
     end
   end
 
+  // Give a walk read a cycle that no packet uses
+  // Once the walk read has waited two cycles, the intake holds rq_ready low for
+  // one cycle, and the port is free three cycles later. A configuration read
+  // takes its cycle without using the memory.
+  assign choose_walk = walk_read_valid && !bypass_request && !write_delay_valid;
+  assign walk_read_grant = choose_walk;
+  assign walk_pause = walk_read_valid && !choose_walk && walk_wait == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_wait <= '0;
+    end else if (!walk_read_valid || choose_walk) begin
+      walk_wait <= '0;
+    end else if (walk_wait != 2'd3) begin
+      walk_wait <= walk_wait + 2'd1;
+    end
+  end
+
+  // Load the read request
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;
-    end else if (request_load) begin
-      request_valid <= choose_walk || choose_bypass;
+    end else begin
+      request_valid <= choose_walk || bypass_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_load) begin
-      request_walk <= choose_walk;
-      if (choose_walk) begin
-        request_config <= 1'b0;
-        request_id <= walk_read_id;
-      end else if (queue_waiting[serve_lane]) begin
-        request_config <= queue_config[serve_lane][queue_head[serve_lane]];
-        request_lane <= serve_lane;
-        request_tag <= queue_tag[serve_lane][queue_head[serve_lane]];
-        request_slot <= queue_slot[serve_lane][queue_head[serve_lane]];
-        request_value <= queue_value[serve_lane][queue_head[serve_lane]];
-        request_id <= queue_id[serve_lane][queue_head[serve_lane]];
-      end else begin
-        request_config <= bypass_config;
-        request_lane <= bypass_lane;
-        request_tag <= bypass_tag;
-        request_slot <= bypass_slot;
-        request_value <= bypass_value;
-        request_id <= bypass_id;
-      end
-    end
-  end
-
-  // queue waiting bypass reads
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      if (rst) begin
-        queue_head[l] <= '0;
-        queue_tail[l] <= '0;
-        queue_count[l] <= '0;
-        queue_occupied[l] <= '0;
-      end else begin
-        if (queue_push[l]) begin
-          queue_occupied[l][queue_tail[l]] <= 1'b1;
-        end
-        if (queue_pop[l]) begin
-          queue_occupied[l][queue_head[l]] <= 1'b0;
-        end
-        if (queue_push[l]) begin
-          queue_tail[l] <= (queue_tail[l] == QUEUE_BITS'(BYPASS_DEPTH - 1)) ? '0 : queue_tail[l] + 1'b1;
-        end
-        if (queue_pop[l]) begin
-          queue_head[l] <= (queue_head[l] == QUEUE_BITS'(BYPASS_DEPTH - 1)) ? '0 : queue_head[l] + 1'b1;
-        end
-        queue_count[l] <= queue_count[l] + (QUEUE_BITS + 1)'(queue_push[l]) - (QUEUE_BITS + 1)'(queue_pop[l]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      if (queue_push[l]) begin
-        queue_config[l][queue_tail[l]] <= bypass_config;
-        queue_tag[l][queue_tail[l]] <= bypass_tag;
-        queue_slot[l][queue_tail[l]] <= bypass_slot;
-        queue_value[l][queue_tail[l]] <= bypass_value;
-        queue_id[l][queue_tail[l]] <= bypass_id;
-      end
+    if (choose_walk) begin
+      request_walk <= 1'b1;
+      request_config <= 1'b0;
+      request_id <= walk_read_id;
+    end else if (bypass_request) begin
+      request_walk <= 1'b0;
+      request_config <= bypass_config;
+      request_lane <= bypass_lane;
+      request_tag <= bypass_tag;
+      request_slot <= bypass_slot;
+      request_value <= bypass_value;
+      request_id <= bypass_id;
     end
   end
 
@@ -303,10 +247,10 @@ module rlc_shadow
   rlc_sram_1p_64x256 u_ram (
     .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (update_write || (read_now && !request_config)),
-    .write      (update_write),
-    .addr       (update_write ? packet_id : request_id),
-    .write_data (packet_data),
+    .enable     (memory_write || (request_valid && !request_config)),
+    .write      (memory_write),
+    .addr       (memory_write ? memory_write_id : request_id),
+    .write_data (memory_write_data),
     .read_data  (read_data)
   );
 
@@ -315,12 +259,12 @@ module rlc_shadow
     if (rst) begin
       data_valid <= 1'b0;
     end else begin
-      data_valid <= read_now;
+      data_valid <= request_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_now) begin
+    if (request_valid) begin
       data_walk <= request_walk;
       data_config <= request_config;
       data_lane <= request_lane;
@@ -343,20 +287,13 @@ module rlc_shadow
     if (bypass_valid && !bypass_config) begin
       referenced = bypass_match;
     end
-    for (int l = 0; l < 2; l++) begin
-      for (int q = 0; q < BYPASS_DEPTH; q++) begin
-        if (queue_occupied[l][q] && !queue_config[l][q]) begin
-          referenced[queue_id[l][q]] = 1'b1;
-        end
-      end
-    end
     if (request_valid && !request_walk && !request_config) begin
       referenced[request_id] = 1'b1;
     end
   end
 
   // Hold a finished entry back until no bypass read names it, because the top
-  // may reuse its credit for a new update before a queued bypass read is served.
+  // may reuse its credit for a new update before the read is served.
   assign releasable = releasing & ~referenced;
 
   always_comb begin

@@ -17,6 +17,7 @@ module rlc_lane_intake
   input  logic [3:0]                 queue_space,
   input  logic [3:0]                 data_space,
   input  logic [3:0]                 credit_space,
+  input  logic                       held_sent,
   output logic                       push_valid,
   output logic [1:0]                 push_channel,
   output logic [1:0]                 push_op,
@@ -56,6 +57,7 @@ module rlc_lane_intake
   logic [2:0]           data_remaining_q;
   logic [SLOT_BITS-1:0] allocate_slot_q;
   logic [SLOT_BITS:0]   in_flight_q;
+  logic                 hold_q;
 
   logic                 main_valid_q;
   logic [FLIT_BITS-1:0] main_flit_q;
@@ -291,9 +293,32 @@ module rlc_lane_intake
   assign release_ready_if_accept = room_if_accept & (!offered_header | below_full);
   assign release_ready_if_idle = room_if_idle;
 
+  // Hold the lane behind a channel packet that is not a lookup
+  // Ready drops after the last flit of an update or a channel register packet and rises once the
+  // packet has left for its partition, so no such packet stands ahead of a later lookup. The
+  // opcode and address of the offered flit arrive late, like the lane's valid, and only select
+  // at the end. Their decode must match the channel reads and writes above exactly, because a
+  // packet that is not sent to a partition would hold the lane for good.
+  logic [3:0] offered_opcode;
+  logic [1:0] offered_range;
+  logic [3:0] offered_register;
+  logic       offered_channel_register;
+  logic       offered_held;
+  logic       hold_kept;
+
+  assign offered_opcode = req_data[63:60];
+  assign offered_range = req_data[39:38];
+  assign offered_register = req_data[35:32];
+  assign offered_channel_register = (offered_range == 2'b10)
+                                    & (((offered_opcode == OPCODE_CFG_WRITE) & (offered_register <= 4'd1))
+                                       | ((offered_opcode == OPCODE_CFG_READ) & (offered_register <= 4'd3)));
+  assign offered_held = (data_remaining == 3'd1) | (offered_header & offered_channel_register);
+  assign hold_kept = hold_q & !held_sent;
+
   // Update lane state
   always_ff @(posedge clk) begin
     if (rst) begin
+      hold_q <= 1'b0;
       ready_q <= 1'b0;
       ready_release_q <= 1'b0;
       accepted_q <= 1'b0;
@@ -303,8 +328,9 @@ module rlc_lane_intake
       main_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      ready_q <= accept ? ready_if_accept : ready_if_idle;
-      ready_release_q <= accept ? release_ready_if_accept : release_ready_if_idle;
+      hold_q <= accept ? offered_held : hold_kept;
+      ready_q <= accept ? ready_if_accept & !offered_held : ready_if_idle & !hold_kept;
+      ready_release_q <= accept ? release_ready_if_accept & !offered_held : release_ready_if_idle & !hold_kept;
       accepted_q <= accept;
       data_remaining_q <= data_remaining;
       if (handoff & main_header_q) begin

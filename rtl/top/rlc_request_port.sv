@@ -14,6 +14,7 @@ module rlc_request_port
   input  logic [1:0][REQUEST_BITS-1:0] next_request,
   input  logic [1:0][ENTRY_BITS-1:0] data,
   output logic [1:0]                 pop,
+  output logic [1:0]                 held_sent,
 
   // partition request port
   output logic                       rq_valid,
@@ -43,7 +44,9 @@ module rlc_request_port
   // Choose a lane for each value of the ready
   // The partition's ready arrives late in the cycle, so the choice is worked out for all four
   // of its values beforehand, and the ready only selects among them. Each lane offers its next
-  // entry when its head leaves in this cycle. Both lanes ready go in turn.
+  // entry when its head leaves in this cycle. Both lanes ready go in turn. With neither lane
+  // ready, a loaded register keeps its packet and lane, so that a cycle in which the partition
+  // takes nothing delays only that packet and hands the port to no other lane.
   logic [3:0] choice_lane;
   logic [3:0] choice_next;
   logic [3:0] choice_valid;
@@ -70,6 +73,8 @@ module rlc_request_port
         choice_lane[ready] = !last_lane;
       end else if (ready_candidate != 2'b00) begin
         choice_lane[ready] = ready_candidate[1];
+      end else if (READY == 2'b00 && valid_q) begin
+        choice_lane[ready] = lane_q;
       end else begin
         choice_lane[ready] = candidate_valid[1] & !candidate_valid[0];
       end
@@ -104,6 +109,15 @@ module rlc_request_port
       end
     end
   end
+
+  // Report each lane's transfer of a packet that is not a lookup
+  // The partition's ready arrives late, so it enters last, through one gate, and the lanes' ready
+  // registers take it without a register of its own, which would cost a lane a cycle per packet.
+  logic held_loaded;
+
+  assign held_loaded = valid_q & (rq_op != OP_LOOKUP);
+  assign held_sent[0] = held_loaded & !lane_q & rq_ready[0];
+  assign held_sent[1] = held_loaded & lane_q & rq_ready[1];
 
   assign rq_valid = valid_q;
   assign rq_lane = lane_q;

@@ -17,6 +17,7 @@ module rlc_steering
   output logic [1:0][3:0]                 queue_space,
   output logic [1:0][3:0]                 data_space,
   output logic [1:0][3:0]                 credit_space,
+  output logic [1:0]                      held_sent,
 
   // shadow credit returns by lane and channel
   input  logic [1:0][3:0]                 credit_return,
@@ -45,6 +46,7 @@ module rlc_steering
   logic [3:0][1:0][REQUEST_BITS-1:0] next_request;
   logic [3:0][1:0][ENTRY_BITS-1:0]   data;
   logic [3:0][1:0]                   pop;
+  logic [3:0][1:0]                   port_held_sent;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [REQUEST_BITS-1:0] push_request;
@@ -85,6 +87,7 @@ module rlc_steering
       .next_request (next_request[channel]),
       .data         (data[channel]),
       .pop          (pop[channel]),
+      .held_sent    (port_held_sent[channel]),
       .rq_valid     (rq_valid[channel]),
       .rq_lane      (rq_lane[channel]),
       .rq_ready     (rq_ready[channel]),
@@ -96,5 +99,9 @@ module rlc_steering
       .rq_data      (rq_data[channel])
     );
   end
+
+  // Gather each lane's reports over the ports
+  assign held_sent[0] = port_held_sent[0][0] | port_held_sent[1][0] | port_held_sent[2][0] | port_held_sent[3][0];
+  assign held_sent[1] = port_held_sent[0][1] | port_held_sent[1][1] | port_held_sent[2][1] | port_held_sent[3][1];
 
 endmodule

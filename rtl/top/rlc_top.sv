@@ -111,6 +111,7 @@ module rlc_top
   logic [1:0][3:0]                 queue_space;
   logic [1:0][3:0]                 data_space;
   logic [1:0][3:0]                 credit_space;
+  logic [1:0]                      held_sent;
   logic [1:0][3:0]                 register_address;
   logic [1:0]                      register_write;
   logic [1:0][31:0]                register_write_data;
@@ -133,6 +134,7 @@ module rlc_top
     .queue_space         (queue_space[0]),
     .data_space          (data_space[0]),
     .credit_space        (credit_space[0]),
+    .held_sent           (held_sent[0]),
     .push_valid          (push_valid[0]),
     .push_channel        (push_channel[0]),
     .push_op             (push_op[0]),
@@ -164,6 +166,7 @@ module rlc_top
     .queue_space         (queue_space[1]),
     .data_space          (data_space[1]),
     .credit_space        (credit_space[1]),
+    .held_sent           (held_sent[1]),
     .push_valid          (push_valid[1]),
     .push_channel        (push_channel[1]),
     .push_op             (push_op[1]),
@@ -222,6 +225,7 @@ module rlc_top
     .queue_space   (queue_space),
     .data_space    (data_space),
     .credit_space  (credit_space),
+    .held_sent     (held_sent),
     .credit_return (credit_return),
     .rq_valid      (rq_valid),
     .rq_lane       (rq_lane),
