@@ -117,7 +117,7 @@ plus arguments                                                            what t
                                                                           both lanes, so that every shadow entry is used, and shadow entries
                                                                           reused while hits of them are in flight (below); shadow credits
                                                                           again at the end
-``+test=shadow +seed=33 +seeds=8``                                        the shadow-hit bound (below) for seeds 33 to 40, and the two
+``+test=shadow +seed=33 +seeds=8``                                        the shadow-hit bound (below) for seeds 33 to 40, and the
                                                                           directed cases
 ``+test=stall +seed=4``                                                   each result lane in turn held not ready for 6,000 cycles while
                                                                           both lanes offer; the other keeps 90% of the rate it had alone,
@@ -176,8 +176,8 @@ a backlog of lookups and updates of the other lane, with and without a
 register read ahead of the lookup. ``+seeds=N`` repeats it for seeds ``s`` to
 ``s + N - 1`` in one simulation. The first pass runs on a fresh block, so it
 matches a run with ``+seeds=1``, and each later pass reseeds the generator
-and starts from the state that the pass before left. Two directed cases
-follow.
+and starts from the state that the pass before left. The directed cases
+follow, each for both lanes and all four channels.
 
 ============================================== ============================================================
 case                                           traffic
@@ -189,7 +189,31 @@ three register reads                           update, three register reads and 
 other lane filling the window                  update, one register read and lookup, while the other lane
                                                keeps the channel's window full with 70% lookups and 30%
                                                updates, so that its updates reach the channel in bursts
+both lanes at once                             each lane sends an update of its own index, 0 to 3 register
+                                               reads and a lookup to the same channel in the same cycles,
+                                               for all 16 pairs of read counts
+register reads of the other lane               update, 0 to 3 register reads and lookup, while the other
+                                               lane sends a read of one of the channel's registers in every
+                                               cycle
+register write                                 update, a write of TIMING or REFRESH with the value that it
+                                               holds, a read of the same register and lookup, on an idle
+                                               block and against lookups and updates of the other lane
+hit as an update walk starts                   the first lane sends an update, then an update, its lookup
+                                               and six register reads, all to one channel, and the second
+                                               lane sends an update, two register reads and a lookup 0 to 9
+                                               cycles after the first lane began
+hit once an update walk writes                 as above, but the first lane sends its second update once
+                                               the first update's writes have started on the channel port
 ============================================== ============================================================
+
+The last two cases aim at the shadow's port. An update walk reads its entry
+from the shadow for each of its 16 writes, and it takes the port only in
+cycles in which no packet uses it, so the packets of both lanes keep walk
+reads waiting while the hits arrive. The ports cannot show a waiting walk
+read. The bench therefore counts the hits of the second lane that were
+accepted after the first update's first write on ``dfi_`` and before its
+write to bank 15, prints the count, and fails the last case when fewer than
+half of its 80 hits met such a walk.
 
 The run prints one line for each seed and case, such as
 ``shadow: seed 33 worst 13 cycles over 256 hits``, and a line for each of the

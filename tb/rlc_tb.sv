@@ -300,6 +300,7 @@ module rlc_tb;
   int hot_count = 4;
   bit timing_writes = 0;
   bit refresh_writes = 0;
+  bit register_stream [2] = '{default: 0};
 
   // Table content
   logic [17:0] preload_address [4][$];
@@ -531,6 +532,10 @@ module rlc_tb;
   function automatic rlc_packet random_packet(int lane);
     int roll = $urandom_range(99);
     int c;
+    if (register_stream[lane]) begin
+      do c = $urandom_range(3); while (!channel_mask[lane][c]);
+      return config_read(lane, channel_register(c, 4'($urandom_range(3))));
+    end
     if (roll < mix_lookup[lane]) return lookup(lane, pick_index(lane));
     roll -= mix_lookup[lane];
     if (roll < mix_update[lane]) return update(lane, pick_index(lane));
@@ -1359,16 +1364,34 @@ module rlc_tb;
     end
   endtask
 
-  // Send an update, register reads of its channel and a lookup of its index once the lane has no lookup outstanding
-  task automatic probe(int lane, logic [19:0] x, int reads, int gap = -1);
-    rlc_packet write = update(lane, x);
-    rlc_packet read = lookup(lane, x);
-    wait_lookups(lane);
+  // Offer an update, register packets of its channel and a lookup of its index
+  task automatic send_probe(rlc_packet write, rlc_packet read, int reads, bit write_register = 0);
+    int lane = write.lane;
+    int c = write.channel;
+    logic [3:0] number = REG_REFRESH;
     read.probe = 1;
     read.update = write;
     send(write);
-    for (int k = 0; k < reads; k++) send(config_read(lane, channel_register(int'(x[1:0]), REG_REFRESH)));
+
+    // Write TIMING or REFRESH with the value it already holds, so that the traffic keeps its timing
+    if (write_register) begin
+      if (write.index[2]) send(config_write(lane, channel_register(c, REG_REFRESH), 32'(refresh_certain[c])));
+      else begin
+        number = REG_TIMING;
+        send(config_write(lane, channel_register(c, REG_TIMING), 32'(timing_certain[c])));
+      end
+    end
+
+    for (int k = 0; k < reads; k++) send(config_read(lane, channel_register(c, number)));
     send(read);
+  endtask
+
+  // Send an update, register reads of its channel and a lookup of its index once the lane has no lookup outstanding
+  task automatic probe(int lane, logic [19:0] x, int reads, int gap = -1, bit write_register = 0);
+    rlc_packet write = update(lane, x);
+    rlc_packet read = lookup(lane, x);
+    wait_lookups(lane);
+    send_probe(write, read, reads, write_register);
     if (gap < 0) run(20 + $urandom_range(20));
     else run(gap);
   endtask
@@ -1469,6 +1492,137 @@ module rlc_tb;
     close_group("update, register read and lookup while the other lane fills the window", 96);
   endtask
 
+  // Send an update, register reads and a lookup on both lanes to one channel in the same cycles, with every
+  // pair of read counts from 0 to 3
+  task automatic shadow_both_lanes();
+    open_group();
+    for (int c = 0; c < 4; c++) begin
+      $display("shadow: both lanes update, register reads and lookup of channel %0d in the same cycles", c);
+      for (int pair = 0; pair < 16; pair++) begin
+        logic [19:0] x0 = {18'h13000 + 18'(16 * c + pair), 2'(c)};
+        logic [19:0] x1 = {18'h13100 + 18'(16 * c + pair), 2'(c)};
+        wait_lookups(0);
+        wait_lookups(1);
+        send_probe(update(0, x0), lookup(0, x0), pair % 4);
+        send_probe(update(1, x1), lookup(1, x1), pair / 4);
+        run(pair % 8);
+      end
+    end
+    settle();
+    close_group("both lanes update, register reads and lookup in the same cycles", 96);
+  endtask
+
+  // Probe one lane while the other sends channel register reads to the same channel in every cycle
+  task automatic shadow_register_stream();
+    open_group();
+    for (int pass = 0; pass < 8; pass++) begin
+      int c = pass % 4;
+      int lane = pass / 4;
+      int other = 1 - lane;
+      $display("shadow: lane %0d update, register reads and lookup of channel %0d while lane %0d streams register reads",
+               lane, c, other);
+      channel_mask[other] = 4'(1 << c);
+      register_stream[other] = 1;
+      auto_on[other] = 1;
+      run(50);
+      for (int k = 0; k < 16; k++) probe(lane, {18'h13200 + 18'(16 * pass + k), 2'(c)}, k % 4, k % 6);
+      auto_on[other] = 0;
+      register_stream[other] = 0;
+      settle();
+      channel_mask[other] = 4'hF;
+    end
+    close_group("update, register reads and lookup against register reads of the other lane", 96);
+  endtask
+
+  // Put a channel register write and a read of the same register between the update and the lookup,
+  // first on an idle block and then against lookups and updates of the other lane
+  task automatic shadow_register_write();
+    open_group();
+    for (int pass = 0; pass < 16; pass++) begin
+      int c = pass % 4;
+      int lane = (pass / 4) % 2;
+      int other = 1 - lane;
+      if (pass < 8) begin
+        $display("shadow: lane %0d update, register write, register read and lookup of channel %0d", lane, c);
+      end
+      else begin
+        $display("shadow: lane %0d update, register write, register read and lookup of channel %0d while lane %0d streams lookups and updates",
+                 lane, c, other);
+        hot_percent = 10;
+        hot_count = 4;
+        preload_percent = 30;
+        set_mix(other, 80, 20, 0, 0);
+        channel_mask[other] = 4'(1 << c);
+        auto_on[other] = 1;
+        run(200);
+      end
+      for (int k = 0; k < 8; k++) probe(lane, {18'h13400 + 18'(16 * pass + k), 2'(c)}, 1, k % 6, 1);
+      auto_on[other] = 0;
+      settle();
+      channel_mask[other] = 4'hF;
+    end
+    close_group("update, register write, register read and lookup", 96);
+  endtask
+
+  // Whether the writes of an update have started on its channel port and not yet reached bank 15
+  function automatic bit walking(rlc_packet packet);
+    logic [32:0] key = {1'(packet.lane), 32'(packet.serial)};
+    return written_bank[packet.channel].exists(key) && written_bank[packet.channel][key] < 15;
+  endfunction
+
+  // Hit on the second lane while update walks of the channel wait for the shadow's port. The first lane
+  // sends an update that starts a walk, then an update, its hit and six register reads, either at once or
+  // once the first walk's writes have started on the channel port. The second lane sends an update, two
+  // register reads and its hit 0 to 9 cycles later. Walk reads take the port only in cycles without a
+  // packet, so the packets of both lanes keep them waiting.
+  task automatic shadow_during_walk(bit started);
+    int during = 0;
+    open_group();
+    for (int pass = 0; pass < 8; pass++) begin
+      int c = pass % 4;
+      int first = pass / 4;
+      int second = 1 - first;
+      if (started) $display("shadow: lane %0d hits channel %0d 0 to 9 cycles behind lane %0d once the first walk writes", second, c, first);
+      else $display("shadow: lane %0d hits channel %0d 0 to 9 cycles behind lane %0d as the first walk starts", second, c, first);
+      for (int offset = 0; offset < 10; offset++) begin
+        logic [19:0] x = {18'h13800 + 18'(256 * started + 32 * pass + 3 * offset), 2'(c)};
+        rlc_packet walk = update(first, x);
+        rlc_packet hit = lookup(second, x + 20'd8);
+        int waited = 0;
+        wait_lookups(0);
+        wait_lookups(1);
+        send(walk);
+
+        // Wait for the first write of the walk
+        while (started && !walking(walk) && waited < 300) begin
+          @(posedge core_clk);
+          waited++;
+        end
+
+        send_probe(update(first, x + 20'd4), lookup(first, x + 20'd4), 0);
+        for (int k = 0; k < 6; k++) send(config_read(first, channel_register(c, REG_REFRESH)));
+        run(offset);
+        send_probe(update(second, x + 20'd8), hit, 2);
+
+        // Count the hits accepted while the first walk was still writing
+        waited = 0;
+        while (hit.accept_cycle < 0 && waited < 100) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (walking(walk)) during++;
+        run(30);
+      end
+    end
+    settle();
+    if (started) begin
+      $display("shadow: %0d of 80 hits of the second lane accepted while the first walk was writing", during);
+      if (during < 40) fail($sformatf("shadow: only %0d of 80 hits met a walk that was writing", during));
+      close_group("hit once an update walk writes, both lanes sending", 120);
+    end
+    else close_group("hit as an update walk starts, both lanes sending", 120);
+  endtask
+
   // Shadow-hit latency test
   task automatic test_shadow();
     int seeds = 1;
@@ -1484,6 +1638,11 @@ module rlc_tb;
     end
     shadow_behind_reads();
     shadow_behind_updates();
+    shadow_both_lanes();
+    shadow_register_stream();
+    shadow_register_write();
+    shadow_during_walk(0);
+    shadow_during_walk(1);
     $display("shadow: %0d hits checked, %0d not counted, %0d late, worst %0d cycles", probes_checked, probes_skipped,
              probes_late, probe_worst);
   endtask
