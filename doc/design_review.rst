@@ -8,7 +8,8 @@ finding below was shown with its failing case. A second reading of the
 plan added the cases S1 to S6. A reading of the changes that the first
 layouts brought (a taller band, spread reorder groups, the top's own
 clock trunk, result stages held mid-band, and skid registers behind the
-lane ports) added L1 to L3. L1 is fixed, L2 and L3 are still open. Every other fix is in
+lane ports) added L1 to L3. The change that fixed L2 and L3 was read again before its RTL
+was written, which added L4 to L6. Every fix is in
 the specification, and the last column names the bench run, protocol
 model or flow run that covers it. The state of each run is in the README and the verification
 plan.
@@ -115,10 +116,25 @@ plan.
    * - L2
      - Lane 0 sends an update of index X to channel c, three register reads of channel c, then a lookup of X, while lane 1 streams to channel c. The three reads wait ahead of the hit in the lane's steering queue and each costs a cycle at the alternating ``rq_`` port, so the hit returns in about 14 cycles, although no older lookup of its lane is outstanding.
      - medium
-     - Open. Hold a lane's second waiting non-lookup packet for a channel at the intake, or let the ``rq_`` port serve a lane twice in a row while its queue holds more than one packet; add a bench case with three register reads ahead of a hit.
-     - not yet covered
+     - Fixed at 93eb114. A lane holds its request ready low after the last flit of an update or a channel register packet until that packet has left on ``rq_`` (L5), so no packet of its own lane stands ahead of a hit.
+     - bench ``shadow``, case with three register reads against a stream (worst 10 cycles)
    * - L3
      - On the bench's shadow run with seed 33, a lookup of lane 0 that follows an update and a channel register read of its lane returns in 13 cycles: it waits two cycles at the ``rq_`` port (its lane's register read, then the other lane's turn) and two at the shadow port, where two update writes of the other lane go first. The RTL before the freeze gives the same hit when the other lane's sender pauses alike.
      - medium
-     - Open, together with L2: the bound needs the ``rq_`` port and the shadow port to favour a waiting hit over packets that are not lookups.
-     - bench ``shadow`` with seed 33 (not among the committed runs)
+     - Fixed at 93eb114. Every packet uses the shadow memory exactly three cycles after its ``rq_`` transfer, an update's write held two cycles, so packets never meet at the port. Walk reads take the free cycles, and after two cycles of waiting the intake holds ``rq_ready`` low once. The lane hold of L2 covers the ``rq_`` port.
+     - bench ``shadow`` on seeds 33 to 40 (worst 10 cycles); window model (variant 5 breaks the bound)
+   * - L4
+     - The first form of the fix let the ``rq_`` port keep a lane after a packet that is not a lookup, and paused ``rq_ready`` for a walk read. With both readies low, the port reloads lane 0's head whatever the last lane was, so a pause hands the port to lane 0 in the middle of lane 1's run. Lane 1 sends an update and two register reads after lane 0's update and hit, while a walk read waits: lane 0's next lookup goes first, and lane 1's hit returns in 13 or 14 cycles.
+     - high
+     - Fixed at 93eb114. With neither lane ready, the port keeps its packet and lane, so a pause delays only that packet.
+     - bench ``shadow``, hits during update walks (worst 10 cycles)
+   * - L5
+     - The first form's own cases break the bound: a register write behind the update gives 13 cycles, a run of five register packets of the other lane 14, and both lanes sending an update, three register reads and a hit to one channel at once 15. No arbitration at the ``rq_`` port alone can meet the last, since eight packets reach the port in four cycles.
+     - high
+     - Fixed at 93eb114, by the lane hold of L2 in place of the port's keep rule: at most one packet of each lane that is not a lookup stands ahead of any hit. Each update or channel register packet costs its lane about two cycles, and lookups nothing.
+     - bench ``shadow``, cases with both lanes at once (worst 9), the other lane streaming register reads (9) and a register write ahead (10); window model (variant 7 removes the hold and breaks the bound)
+   * - L6
+     - A lighter intake rule that lets two packets that are not lookups of each lane stand ahead of a hit still misses with a walk in progress: each lane sends an update, a register read and a hit at once, a waiting walk read pauses ``rq_ready`` in the sixth packet's cycle, and the later hit returns in 13 cycles.
+     - medium
+     - Not taken. The lane hold of L5 allows one such packet, and every worst case counts one pause.
+     - bench ``shadow``, hits as an update walk starts (worst 9 cycles)
