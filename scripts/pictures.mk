@@ -19,3 +19,6 @@ endef
 
 $(eval $(call unit_picture,rlc_chan))
 $(eval $(call unit_picture,rlc_top))
+
+# The routed pictures come with the pictures by unit
+pictures: unit-pictures
