@@ -18,19 +18,28 @@ floorplan and the clocking.
 Levels
 ------
 
-============ ============ =========== ================ =====================================
-level        module       instances   planned cells    SRAMs
-============ ============ =========== ================ =====================================
-top          rlc_top      1           25,000           10 x fakeregfile_128x64 (reorder)
-partition    rlc_chan     4           67,000           1 x fakeregfile_128x64 (overflow
-                                                       queue), 1 x fakeram7_64x256 (shadow)
-============ ============ =========== ================ =====================================
+============ ============ =========== ============= ============ ============ =====================================
+level        module       instances   first plan    synthesized  routed       SRAMs
+============ ============ =========== ============= ============ ============ =====================================
+top          rlc_top      1           25,000        44,448       73,074       10 x fakeregfile_128x64 (reorder)
+partition    rlc_chan     4           67,000        87,014       107,679      1 x fakeregfile_128x64 (overflow
+                                                                              queue), 1 x fakeram7_64x256 (shadow)
+============ ============ =========== ============= ============ ============ =====================================
 
 The partition is hardened once and placed four times as ``u_chan0`` to
-``u_chan3``. Its sizing parameter ``WINDOW_DEPTH`` accepts 12 to 56 and
-is set to the value that brings the synthesized partition nearest
-67,000 cells. ``rlc_top`` instantiates the partition with no parameter
-override.
+``u_chan3``. Its sizing parameter ``WINDOW_DEPTH`` accepts 12 to 56. The
+rule was to set it to the value that brings the synthesized partition
+nearest 67,000 cells, which is 12, but 12 misses the workload's 1,875
+results per 1,000 cycles, so it stays at 48. ``rlc_top`` instantiates
+the partition with no parameter override.
+
+The table gives the measured sizes in place of the first plan's. The
+cells are those of synthesis and of the routed layouts (clock trees,
+port, repair and hold buffers included, taps and fill left out) of
+commit ``5c4c769``. The block holds 392,504 cells after synthesis and
+503,790 once routed, against the 290,000 first planned. The result pool
+and the crossings hold most of the partition's 30,127 flip-flops at
+every window depth (run record of the window depth).
 
 Data flow
 ---------
