@@ -350,10 +350,6 @@ Open items
   repeated on one build.
 * The top's mutant checks catch 25 of 30, against 26, in the sign-off
   run at ``dc73ca0``.
-* A shadow hit can exceed its 12-cycle bound when register reads of its
-  own lane wait ahead of it at a busy channel, about 14 cycles by count,
-  or when the other lane's update writes take the shadow port, 13
-  cycles on one bench seed (Design review, findings L2 and L3).
 * The throughput holds on the bench's seed, 1,901 results per 1,000
   cycles against 1,875 in the sign-off run at ``dc73ca0``, but eight
   long runs of the RTL of ``83b2ac5`` gave 1,871 to 1,878, with a mean

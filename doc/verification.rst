@@ -207,10 +207,10 @@ hit once an update walk writes                 as above, but the first lane send
 ============================================== ============================================================
 
 The last two cases aim at the shadow's port. An update walk reads its entry
-from the shadow for each of its 16 writes, and it takes the port only in
-cycles in which no packet uses it, so the packets of both lanes keep walk
-reads waiting while the hits arrive. The ports cannot show a waiting walk
-read. The bench therefore counts the hits of the second lane that were
+from the shadow once, before its first write, and it takes the port only in
+cycles in which no packet uses it, so the packets of both lanes can keep a
+walk read waiting while the hits arrive. The ports cannot show a waiting walk
+read, so neither case proves that one waited. The bench therefore counts the hits of the second lane that were
 accepted after the first update's first write on ``dfi_`` and before its
 write to bank 15, prints the count, and fails the last case when fewer than
 half of its 80 hits met such a walk.
