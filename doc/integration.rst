@@ -10,8 +10,8 @@ lookup pipeline. These notes tell you what you receive with the block
 and what the chip around it must provide.
 
 Every figure below names the commit or run that made it. Unless a
-sentence says otherwise, the layouts are those of commit ``40736c4``,
-which commit ``dc73ca0`` rebuilds with the same netlists.
+sentence says otherwise, the layouts are those of commit ``5c4c769``,
+built from a clean checkout by ``make signoff``.
 
 What you receive
 ----------------
@@ -131,30 +131,30 @@ a leaf with the latency below behind it.
 corner  mean arrival at the top's    latest arrival, through  latest arrival, timed flat with
         registers                    the partitions           the 5% derates
 ======= ============================ ======================== ================================
-SS      550.1 ps                     575 to 587 ps            618.0 ps
-TT      440.4 ps                     458 to 469 ps            not timed
-FF      383.7 ps                     398 to 408 ps            425.5 ps
+SS      559.2 ps                     584.9 to 588.4 ps        619.4 ps
+TT      445.4 ps                     463.7 to 465.6 ps        not timed
+FF      385.8 ps                     397.1 to 403.2 ps        424.2 ps
 ======= ============================ ======================== ================================
 
-The mean arrival is the sign-off run of the top at commit ``dc73ca0``.
+The mean arrival is the top's sign-off run at commit ``5c4c769``.
 The arrivals through the partitions come from ``make clock-checks``
-(309 to 321 ps at the top and 235 to 266 ps in the partition at SS),
+(353.7 to 357.2 ps at the top and 231.2 ps in the partition at SS),
 and the flat figures from ``make flat-timing``, both on the layouts of
-``40736c4``. Timed flat at SS, the arrivals spread from 522.5 to
-588.6 ps without derates, and the skew across the block is 49.0 ps
+``5c4c769``. Timed flat at SS, the arrivals spread from 534.3 to
+589.9 ps without derates, and the skew across the block is 37.3 ps
 with them, against 120 ps.
 
 The lane ports are timed from the mean arrival at the top's registers,
 because those registers launch and capture every lane signal. Deliver
 ``core_clk`` to the block's pin so that this mean arrival lines up with
 the clock at the chip's own lane registers. If you balance to the
-block's pin instead, the block's outputs leave about 550 ps late at SS
+block's pin instead, the block's outputs leave about 560 ps late at SS
 and lose that much of their budget, and its inputs may change up to
-550 ps before its registers capture them, which puts hold at risk.
+560 ps before its registers capture them, which puts hold at risk.
 
-``phy_clkN`` passes one buffer in the south strip, 19.3 ps at SS, and
-reaches the partition's PHY-domain registers 110 ps after the partition
-pin (``make clock-checks`` on the layouts of ``40736c4``), 129 ps after
+``phy_clkN`` passes one buffer in the south strip, 18.9 ps at SS, and
+reaches the partition's PHY-domain registers 110.0 ps after the partition
+pin (``make clock-checks`` on the layouts of ``5c4c769``), 128.9 ps after
 the block pin. The PHY ports are timed from the ``phy_clkN`` pin edge,
 so this latency is the block's own and you need not balance it.
 
@@ -192,9 +192,9 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
 5 fF in the block's constraints. A stronger load or a weaker driver on
 your side takes time out of the budgets above.
 
-Timed flat at SS on the layouts of ``40736c4``, the PHY inputs meet
-their 750 ps budget with 250.1 ps to spare and the PHY outputs their
-660 ps with 795.5 ps. At FF the PHY inputs meet hold by 28.6 ps.
+Timed flat at SS on the layouts of ``5c4c769``, the PHY inputs meet
+their 750 ps budget with 441.2 ps to spare and the PHY outputs their
+660 ps with 799.2 ps. At FF the PHY inputs meet hold by 31.7 ps.
 
 Resets
 ------
@@ -243,16 +243,17 @@ chains at its ports. Chains 0 to 3 are the top's own. Chains
 ================================ ============ ======== ==========
 chains                           clock        length   inverts
 ================================ ============ ======== ==========
-0 to 3                           core_clk     3,527    yes
-4 + 8N, 6 + 8N, 8 + 8N           core_clk     4,496    no
-5 + 8N, 7 + 8N, 9 + 8N           core_clk     4,497    yes
+0, 2                             core_clk     3,527    yes
+1, 3                             core_clk     3,528    no
+4 + 8N                           core_clk     4,497    yes
+5 + 8N to 9 + 8N                 core_clk     4,498    no
 10 + 8N, 11 + 8N                 phy_clkN     1,570    no
 ================================ ============ ======== ==========
 
 The lengths come from the scan chain reports of the placed layouts of
-commit ``40736c4``. The kit's scan flip-flop has only an inverted
+commit ``5c4c769``. The kit's scan flip-flop has only an inverted
 output, so every flip-flop inverts and a chain of odd length returns
-its input inverted. A full shift takes 4,497 cycles of 10 ns.
+its input inverted. A full shift takes 4,498 cycles of 10 ns.
 
 Drive the test as follows.
 
@@ -309,14 +310,14 @@ the analysis each 128x64 SRAM draws 3 mW and the 64x256 SRAM draws 6 mW.
 ======= ========== ========== ========== ============================================
 rail    top        partition  summed     runs
 ======= ========== ========== ========== ============================================
-VDD     1.37%      0.32%      1.70%      top at ``dc73ca0``, partition at ``08be0e3``
-VSS     1.58%      0.34%      1.92%      top at ``dc73ca0``, partition at ``08be0e3``
+VDD     1.37%      0.40%      1.77%      both at ``5c4c769``
+VSS     1.51%      0.37%      1.88%      both at ``5c4c769``
 ======= ========== ========== ========== ============================================
 
-The sign-off runs take the drop as a share of 0.701 V. As a share of
-the 0.63 V supply at SS, the summed drops are 1.89% on VDD and 2.14% on
-VSS (``make check-ir``). The worst points are the supply pins of the
-reorder SRAMs.
+The sign-off runs take the drop as a share of 0.699 V. As a share of
+the 0.63 V supply at SS, the summed drops are 1.97% on VDD and 2.08% on
+VSS (``make check-ir``). The top's worst VSS point is at a reorder
+SRAM's supply pins and its worst VDD point at a partition's pins.
 
 Keep-outs and fill
 ------------------
@@ -336,30 +337,25 @@ The project defines no halo around the block. The halos of its SRAMs,
 Every empty site in the block's rows holds a filler or decap cell
 (``DECAPx1`` to ``DECAPx10``). The flow inserts no metal fill, and both
 levels passed the kit's design rule checks without it in the sign-off
-runs at ``08be0e3`` and ``dc73ca0``.
+runs at ``5c4c769``.
 
 Open items
 ----------
 
-* The block is not signed off. The top's last whole run at ``dc73ca0``
-  failed on a stale row of the open-item list, since removed, and left
-  the mutant and levels checks open. The partition's last whole run at
-  ``08be0e3`` failed only on a shift-mode reset bound that ``dc73ca0``
-  took back. Both runs came before the shift mode's present
-  constraints, which hold the reset pins high, and both are to be
-  repeated on one build.
-* The top's mutant checks catch 25 of 30, against 26, in the sign-off
-  run at ``dc73ca0``.
+* The block is not signed off. In the clean run at ``5c4c769`` the
+  partition gave SIGNOFF PASS and the block failed only its mutant
+  check, which catches 24 of 30 against 26. Every other check of the
+  block passed, the check that the partition passed on the same GDS
+  among them.
 * The throughput holds on the bench's seed, 1,901 results per 1,000
-  cycles against 1,875 in the sign-off run at ``dc73ca0``, but eight
-  long runs of the RTL of ``83b2ac5`` gave 1,871 to 1,878, with a mean
-  of 1,874.9.
-* Both levels are over their planned sizes. The partition synthesizes
-  to 87,928 cells against 67,000 and the top to 44,622 against 25,000
-  (synthesis at ``83b2ac5``), with ``WINDOW_DEPTH`` kept at 48 for
+  cycles against 1,875, but eight long runs of the RTL of ``83b2ac5``
+  gave 1,871 to 1,878, with a mean of 1,874.9.
+* Both levels are over their first planned sizes. The partition
+  synthesizes to 87,014 cells against 67,000 and the top to 44,448
+  against 25,000 (``5c4c769``), with ``WINDOW_DEPTH`` kept at 48 for
   throughput.
 * The bump positions of the drop analysis are not part of the hand-off.
-* No hand-off has yet been built from sign-off runs that pass. The
+* No hand-off has yet been built from the runs at ``5c4c769``. The
   release run builds it.
 
 The release run will measure again the timing, clock, drop and mutant
