@@ -9,103 +9,97 @@ built in ASAP7 for a 1.11 GHz core clock and four 533 MHz PHY clocks,
 as a top level `rlc_top` with four copies of the hardened channel
 partition `rlc_chan`, and 18 SRAMs.
 
-![Routed top level](runs/2026-12-24_rlc_top_route_19.png)
+![Routed top level](runs/2026-12-24_rlc_top_route_22.png)
 
-The picture shows the routed top level of commit `40736c4` with its
+The picture shows the routed top level of commit `5c4c769` with its
 signal wires: the four partitions in a row along the south edge (their
 own wires are inside their abstracts), and the band of top logic with
-its two spread groups of reorder SRAMs along the north edge.
+its two spread groups of reorder SRAMs along the north edge. Pictures
+with the placed cells coloured by unit are
+[runs/2026-12-24_rlc_top_units_22.png](runs/2026-12-24_rlc_top_units_22.png)
+(lane intakes blue, steering queues orange, request ports green,
+crossbars red, reorder buffers purple, result stages brown, partitions
+dark grey) and
+[runs/2026-12-24_rlc_chan_units_6.png](runs/2026-12-24_rlc_chan_units_6.png)
+(intake blue, window orange, bank selector green, shadow red, return
+purple, ECC brown, crossings pink, PHY sequencer olive).
 
 ## Status
 
-Both levels are routed, filled and streamed to GDS from a clean build.
-The block is not signed off. The RTL is frozen at commit `83b2ac5`. The
-layouts changed at `40736c4` (SLVT clock trees, delay cells for hold
-repair and M7 straps over the reorder SRAMs). The figures below come
-from the layouts of `40736c4`, which `dc73ca0` rebuilds with the same
-netlists, unless a row names another commit.
+One `make signoff` from a clean checkout at commit `5c4c769` rebuilt
+both levels from the RTL to GDS and ran the sign-off command on each.
+The partition is signed off. The block is not: its mutant check misses
+by two mutants, and nothing else fails. Every project check of the same
+run passed (flat timing in both modes, clock, cell, hold and IR checks,
+scan shift, equivalence, the four-state reset bench and the bump
+sources). The RTL changed after the
+freeze (`83b2ac5`) at `93eb114`, to meet the shadow-hit bound (design
+review L2 to L6). Every figure below comes from the layouts of
+`5c4c769`, unless a row names another run.
 
 | level | sign-off run | verdict |
 |---|---|---|
-| `rlc_chan` | whole run at `08be0e3` (layout of `40736c4`); earlier whole run at `7c21f56` on the layout before | SIGNOFF FAIL at `08be0e3`: 26 of 27 checks pass, sdc fails on a 10 ns shift-mode reset bound (limit 0.9 ns), which `dc73ca0` takes back; not run again. SIGNOFF PASS at `7c21f56` |
-| `rlc_top` | whole run at `dc73ca0`; earlier whole run at `0302698` (the freeze, layout before) | SIGNOFF FAIL at `dc73ca0`: 26 checks pass (slack, corners, electrical, drc, lvs among them); ir fails only on its stale pending row, since the drop now passes (row removed); open: mutants, levels. SIGNOFF OPEN at `0302698` (mutants, ir, levels) |
+| `rlc_chan` | `make signoff` at `5c4c769`, clean build | SIGNOFF PASS: 27 checks pass |
+| `rlc_top` | `make signoff` at `5c4c769`, same build | SIGNOFF FAIL: 27 checks pass, levels among them; mutants fails (24 of 30 against 26), now listed in `signoff/pending`, so the next run reads OPEN |
 
-The excerpts are in
-[runs/2026-12-24_signoff_top_freeze.rst](runs/2026-12-24_signoff_top_freeze.rst),
-[runs/2026-12-24_signoff_routed.rst](runs/2026-12-24_signoff_routed.rst)
-and [runs/2026-12-24_signoff_slvt.rst](runs/2026-12-24_signoff_slvt.rst). The layout changes are in
-[runs/2026-12-24_clock_hold_ir.rst](runs/2026-12-24_clock_hold_ir.rst).
+The excerpts and the project checks of that run are in
+[runs/2026-12-24_make_signoff.rst](runs/2026-12-24_make_signoff.rst).
+The changes since the last whole runs are in
+[runs/2026-12-24_shift_resets.rst](runs/2026-12-24_shift_resets.rst),
+[runs/2026-12-24_shadow_bound.rst](runs/2026-12-24_shadow_bound.rst) and
+[runs/2026-12-24_throughput.rst](runs/2026-12-24_throughput.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk | 0 ps | +15.2 ps partition, +33.7 ps top (flow's final report, extracted); +19.6 ps timed flat | flow report; `make flat-timing` |
-| hold at FF | 0 ps | +10.5 ps partition, +13.3 ps top; +10.5 ps timed flat, both modes | flow report; `make flat-timing` |
-| core_clk insertion | 650 ps from the block pin | 575 to 587 ps at SS through the partitions (top 309 to 321 ps, partition 235 to 266 ps); 618 ps timed flat with derates | `make clock-checks`, `make flat-timing` |
-| PHY clock insertion | 380 ps from the partition pin | 110 ps at SS | `make clock-checks` |
-| skew | 60 ps in a partition, 120 ps across | 29.7 ps in the partition and 17.5 ps at the top at SS; 49.0 ps across the block, timed flat with derates | `make clock-checks`, `make flat-timing` |
-| scheduled offsets | none over 120 ps | none applied: the three planned paths meet setup by 97.8, 414.7 and 119.9 ps; the cap is 63 ps | [doc/offsets.rst](doc/offsets.rst) |
-| hold buffers | under 7% of cell area | 3.77% partition, 1.28% top | `make checks` |
-| static IR drop | 3% for each rail, summed | VDD 1.70%, VSS 1.92% summed (partition 0.34% at most, run at `08be0e3`; top VDD 1.37%, VSS 1.58%, run at `dc73ca0`); the top's share is under its 2% | VDD 1.70%, VSS 1.92% summed (partition 0.34% at most, run at `08be0e3`; top VDD 1.37%, VSS 1.58%, run at `dc73ca0`); the top's share is under its 2%_RUN |
-| SLVT cells | at most 28% | 3.8% partition, 11.2% top | `make checks` |
-| partition utilization | 62% at the floorplan | 60.6% | `make check-utilization` |
-| router violations, unrouted nets | none | none at either level | flow report, `make ci` |
-| throughput | 1,875 results per 1,000 cycles | 1,901 on the bench's workload run | sign-off bench |
-| shadow-hit latency | 12 cycles | 12 on the bench's seeds; 13 on one further seed (design review L3) | bench `shadow` |
-| mutants | 26 of 30 | 26 partition (passes), 25 top | sign-off mutant checks |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches or more at both levels | sign-off coverage checks |
-| planned size | 67,000 cells a partition, 25,000 top | 87,928 and 44,622 synthesized; 109,013 and 73,347 placed and routed | `runs/2026-12-24_window_depth.rst`, synthesis at `83b2ac5` |
+| setup at SS | 0 ps | +41.7 ps partition, +27.5 ps top (sign-off); +10.8 ps timed flat | sign-off slack check; `make flat-timing` |
+| hold at SS and FF | 0 ps | +10.4 ps partition, +12.9 ps top (sign-off, worst corner); +10.5 ps timed flat at FF, both modes | sign-off slack check; `make flat-timing` |
+| core_clk insertion | 650 ps from the block pin | 584.9 to 588.4 ps at SS through the partitions (top 353.7 to 357.2 ps, partition 231.2 ps); 619.4 ps timed flat with derates | `make clock-checks`, `make flat-timing` |
+| PHY clock insertion | 380 ps from the partition pin | 110.0 ps at SS (128.9 ps from the block pin) | `make clock-checks` |
+| skew | 60 ps in a partition, 120 ps across | 29.6 ps in the partition, 16.8 ps at the top at SS; 37.3 ps across the block, timed flat with derates | `make clock-checks`, `make flat-timing` |
+| scheduled offsets | none over 120 ps | none applied: the three planned paths meet setup by 62.1, 450.7 and 92.4 ps; the cap is 61.6 ps | [doc/offsets.rst](doc/offsets.rst) |
+| hold buffers | under 7% of cell area | 3.78% partition, 2.20% top | `make checks` |
+| static IR drop | 3% for each rail, summed | VDD 1.77%, VSS 1.88% summed (partition VDD 0.40%, VSS 0.37%; top VDD 1.37%, VSS 1.51%, under its 2%) | `make check-ir` on both sign-off runs |
+| SLVT cells | at most 28% | 4.0% partition, 10.2% top | `make checks` |
+| die area | 28,483 um2 partition, 175,600 um2 block | 28,483 and 174,234 um2 | sign-off goals |
+| router violations, unrouted nets | none | none at either level | sign-off routing check |
+| throughput | 1,875 results per 1,000 cycles | 1,901 on the bench's workload run; mean of eight long runs 1,874.9 (RTL of `83b2ac5`, listed) | sign-off bench; [runs/2026-12-24_throughput.rst](runs/2026-12-24_throughput.rst) |
+| shadow-hit latency | 12 cycles | at most 10 over 3,136 hits on eight seeds and seven directed cases | bench `shadow` |
+| mutants | 26 of 30 | 27 partition, 24 top | sign-off mutant checks |
+| coverage | 90% of lines and branches | 100% of lines at both levels, 99.7% and 99.6% of branches | sign-off coverage checks |
+| size | first plan 67,000 cells a partition, 25,000 top | 87,014 and 44,448 synthesized; 107,679 and 73,074 routed | synthesis and final reports at `5c4c769` |
 
 Closed:
 
 - The specification, the interface, the partition internals, the
-  integration notes and the design review table, with the cases S1 to S6
-  and the review of the layout changes (L2 and L3 are open, below).
-- Two Murphi models of the ordering protocol (`make model`, outside CI).
-- The RTL of both levels at full size, frozen at `83b2ac5`, with the
-  reference model, the RLDRAM3 model and the SRAM models. All twelve
-  bench runs pass at both levels, and coverage is over 90%.
-- The flow of both levels from synthesis to GDS: scan chains stitched
-  by location, the partition's clock tree, the top's own trunk, global
-  and detailed routing with no violation, a routed repair stage, fill,
-  GDS, and the partition's LEF and Liberty views written one corner a
-  session.
-- core_clk insertion (review L1): 587 ps at SS through the partitions,
-  against 650 ps, since both trees take SLVT buffers.
-- Hold-buffer area at both levels, since hold repair after the clock
-  tree pads with delay cells.
-- Flat timing in the functional mode at SS and FF, with the `dfiN_` ports.
-- The top's IR drop, since each reorder SRAM has M7 straps of its own.
-- Equivalence of both final netlists with the RTL (`make eqcheck`), the
-  scan shift through all 8 partition chains and 36 top chains
-  (`make scan-sim`), and the four-state reset bench.
-- The project's own checks of the targets that the sign-off command does
-  not measure (`make checks`, `make clock-checks`, `make flat-timing`),
-  each seen to fail on bad inputs.
+  integration notes, the design review table (S1 to S6, L1 to L6) and
+  the scan protocol.
+- Two Murphi models of the ordering protocol and the window pipeline
+  (`make model`, outside CI), brought up to the new shadow port.
+- The RTL of both levels at full size, with the reference model, the
+  RLDRAM3 model and the SRAM models. All twelve bench runs pass at both
+  levels.
+- The shadow-hit bound (review L2 to L6): every packet uses the shadow
+  three cycles after its transfer, and a lane waits behind its own
+  update or register packet until it has left.
+- Flat timing in both modes at SS and FF. The shift mode holds the reset
+  pins high, as the scan protocol does.
+- The flow of both levels from synthesis to GDS, with the block's supply
+  pins on its M9 straps.
+- The hand-off views (`make handoff`) and their checks against the
+  layouts, tried on the layouts of `40736c4` (not yet on those of
+  `5c4c769`).
 
 Open, each in `signoff/pending` or the design review with its figure:
 
-- Flat timing in the shift mode misses setup at 13,538 endpoints by up
-  to 356.3 ps. The 900 ps bound on the raw resets, which each level
-  meets alone, runs through both levels once `test_mode` passes the
-  pins: 473 ps at the top to the farthest partition pin and 765 ps
-  inside it. A bound of one shift period breaks the specification's
-  0.9 ns limit on `set_max_delay`, so the bound must be split between
-  the levels, with a layout of each.
-- The partition's last whole run (`08be0e3`) failed its sdc check on
-  that shift-mode bound, now taken back, and the top's levels check
-  needs a PASS run of the partition on the same GDS in the same build,
-  so both runs are to be repeated at `dc73ca0` or later.
-- The top's mutant draw catches 25 of 30, against 26.
-- A shadow hit can exceed 12 cycles when register reads of its own lane
-  wait ahead of it at a busy `rq_` port (review L2, about 14 cycles by
-  count) or when the other lane's update writes take the shadow port
-  (review L3, 13 cycles on one bench seed).
-- Size: both levels are over their planned cells, and `WINDOW_DEPTH`
-  stays at 48 (`runs/2026-12-24_window_depth.rst`).
-- Throughput holds on the bench's seed but is marginal: the mean of
-  eight long runs is 1,874 to 1,876.
-- `make signoff` has not been run end to end; the sign-off runs and
-  project checks above were run one by one.
+- The top's mutant draw catches 24 of 30, against 26. The survivors and
+  why each is hard to reach at the ports are in `signoff/pending`.
+- The long-run throughput mean is 1,874.9 against 1,875. Three changes of
+  the read path stayed within the seeds' spread, and the limit is the 128
+  reorder slots of each lane.
+- Both levels are over their first planned sizes, and `WINDOW_DEPTH`
+  stays at 48 for throughput.
+- Release 1.0 (its notes and a `make handoff` at the release commit) is
+  not made.
 
 ## Building
 
@@ -122,7 +116,8 @@ content of its inputs changes.
 | `make signoff` | a full build, the sign-off command on both levels, and every project check |
 | `make checks`, `make clock-checks`, `make flat-timing` | the project's own checks of the targets |
 | `make eqcheck`, `make scan-sim`, `make fourstate` | equivalence, scan shift and the four-state reset bench |
-| `make pictures` | layout pictures of both levels |
+| `make pictures` | layout pictures of both levels, routed and with the cells coloured by unit |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, offset table) in `build/handoff`, with their manifest and checks, after `make signoff` |
 | `make model` | the Murphi models of the ordering protocol |
 | `signoff run signoff/rlc_top.toml` | the sign-off run of a level; only SIGNOFF PASS is signed off |
 
