@@ -91,3 +91,22 @@ block, flat  n/a             +10.5 ps           +10.5 ps           flat timing
 
 The levels' figures come from ``make check-timing`` (``hold_check``) on each level's final
 netlist and parasitics with its own constraints, the flat ones from ``make flat-timing``.
+
+Hand-off views
+--------------
+
+``make handoff`` ran once afterwards in the same clone (2 minutes). It wrote 31 files, 1.79 GB,
+into ``build/handoff/`` with their manifest, which names the commit ``5c4c769-dirty``, since the
+sign-off runs had rewritten ``runs/signoff.csv`` in the clone, and each level's sign-off verdict
+(PASS for ``rlc_chan``, FAIL for ``rlc_top``). Its checks passed:
+
+- GDS: the block places four copies of ``rlc_chan``, whose 270 cells and outline equal the
+  partition's own GDS.
+- Pins: every pin shape of both LEFs on M1, M2, M4, M5, M6 and M8 is in the GDS at its place.
+  The block's M9 supply pins, new at ``333f5dc``, are in its LEF but the check does not count
+  that layer, and it says nothing about it. That is a fault of the check, and it stays open.
+- Liberty views against the routed layouts: all 96 port-group rows agree within 5 ps, the
+  largest difference 1.1 ps (the block's scan inputs, hold at FF).
+
+Not a release: the hand-off ran in a clone whose record file the sign-off runs had changed, and
+doc/release.rst is not written.
