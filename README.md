@@ -86,8 +86,8 @@ Closed:
 - The flow of both levels from synthesis to GDS, with the block's supply
   pins on its M9 straps.
 - The hand-off views (`make handoff`) and their checks against the
-  layouts, tried on the layouts of `40736c4` (not yet on those of
-  `5c4c769`).
+  layouts, built once from the clean run at `5c4c769`: 31 files, the
+  Liberty views within 1.1 ps of the routed layouts at every port group.
 
 Open, each in `signoff/pending` or the design review with its figure:
 
@@ -98,8 +98,10 @@ Open, each in `signoff/pending` or the design review with its figure:
   reorder slots of each lane.
 - Both levels are over their first planned sizes, and `WINDOW_DEPTH`
   stays at 48 for throughput.
-- Release 1.0 (its notes and a `make handoff` at the release commit) is
-  not made.
+- The hand-off's pin check does not look at M9, where the block's supply
+  pins now are, and says nothing about it.
+- Release 1.0 (its notes and a `make signoff` and `make handoff` at the
+  release commit) is not made.
 
 ## Building
 
