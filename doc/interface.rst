@@ -171,6 +171,12 @@ the other lane is doing and with update walks in progress. The time for
 which the lane holds ``ready`` low behind an update or a register
 packet comes before the accept and does not count.
 
+Without other traffic a shadow hit takes exactly 9 cycles. In a block
+with no other packet in flight and ``resL_ready`` high, a lookup of X that the lane
+accepts in the first cycle in which it takes a flit after an update of
+X is a shadow hit, and its result is valid on ``resL_`` exactly 9
+cycles after the cycle in which its header was accepted.
+
 Throughput
 ----------
 
@@ -266,15 +272,18 @@ core_rst_n                Clears the whole block, both sides of every channel's 
                           whose update was being written can differ between its banks: you
                           must reload the table after a core reset. Registers return to their
                           reset values.
-phy_rst_nN                Clears channel N's PHY sequencer and both sides of its two
-                          crossings. No DRAM command is sent and read data is discarded during
-                          the reset. Every read that was sent to the DRAM and had not returned
-                          retires with status channel reset. Every update whose last write had
-                          not left is written again to all 16 banks, from bank 0, after the
-                          reset. The channel's registers are sent to the PHY side again before
-                          any DRAM command. The request and result lanes keep running, and
-                          packets for channel N are queued and served after the reset. Other
-                          channels are not affected. No entry is lost or left mixed.
+phy_rst_nN                Clears channel N's PHY sequencer and both sides of its two crossings.
+                          No DRAM command is sent and read data is discarded during the reset.
+                          Every read that was sent to the DRAM and had not returned retires
+                          with status channel reset. Every update whose last write had not left
+                          is written again to all 16 banks, from bank 0, after the reset. So
+                          can be an update whose last write left in the last ``phy_clkN`` cycle
+                          before the reset, since its completion is lost with the crossings,
+                          and it holds its shadow credit until the new walk ends. The channel's
+                          registers are sent to the PHY side again before any DRAM command. The
+                          request and result lanes keep running, and packets for channel N are
+                          queued and served after the reset. Other channels are not affected.
+                          No entry is lost or left mixed.
 ========================= =====================================================================
 
 When resets overlap, the effects add. A port accepts no transfer while
@@ -282,6 +291,14 @@ the logic behind it is in reset: the request lanes during a core reset,
 and ``dfiN_rddata`` during either reset that covers channel N. The first
 flit that you offer in the cycle after ``core_rst_n`` rises may wait
 some cycles for ``ready``, and it is then accepted normally.
+
+Updates for a channel wait in its write shadow until their walks end,
+and no walk ends during a PHY reset of the channel. Each lane holds 32
+shadow credits for each channel. If the last write of every update of
+lane L for channel N has left on ``dfiN_`` at least 20 cycles before
+``phy_rst_nN`` falls, lane L takes the last flits of 32 updates for
+channel N during the reset, and holds ``ready`` low at the last flit of
+a 33rd until the reset has ended and a walk has ended.
 
 Channel partition rlc_chan
 --------------------------

@@ -117,8 +117,9 @@ plus arguments                                                            what t
                                                                           both lanes, so that every shadow entry is used, and shadow entries
                                                                           reused while hits of them are in flight (below); shadow credits
                                                                           again at the end
-``+test=shadow +seed=33 +seeds=8``                                        the shadow-hit bound (below) for seeds 33 to 40, and the
-                                                                          directed cases
+``+test=shadow +seed=33 +seeds=8``                                        the shadow-hit bound (below) for seeds 33 to 40, the directed
+                                                                          cases, and the exact latency of a hit on an idle block for
+                                                                          every lane and channel
 ``+test=stall +seed=4``                                                   each result lane in turn held not ready for 6,000 cycles while
                                                                           both lanes offer; the other keeps 90% of the rate it had alone,
                                                                           and the held lane stops at exactly 128 packets. Then bursts of
@@ -141,7 +142,8 @@ plus arguments                                                            what t
                                                                           overlapping one PHY reset; the table is reloaded after each
 ``+test=phy_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9``     each PHY reset alone, all together, overlapping, and during an
                                                                           update stream, with a row cycle of 12 that the PHY side must
-                                                                          receive again after each reset
+                                                                          receive again after each reset, then two rounds of shadow
+                                                                          credits in each channel's PHY reset (below)
 ``+test=reset_sweep +seed=10 +verilator+rand+reset+2 +verilator+seed+10`` PHY resets swept over 16 consecutive core cycles after an update,
                                                                           and core resets over 6
 ``+test=mixed +seed=12 +verilator+rand+reset+2 +verilator+seed+12``       the mixed run again with other packets, from a random state
@@ -160,6 +162,18 @@ entry that the first round fails to free shows as a missing credit in the
 second. It does the same again after the rest of its traffic, so that an
 entry that a lookup hit and that is then never freed shows as well. The first
 of these two rounds uses every entry of each lane again.
+
+The PHY reset run checks the same limit for one channel at a time. It holds
+the channel's PHY in reset for 400 ns while both lanes offer 33 updates for
+it. Each lane must take the last flits of exactly 32 of them during the reset,
+and it must take the 33rd only after the reset, once a walk of its own lane
+has ended on that channel. Before each round the bench waits until the
+channel has sent no write for 100 cycles and its last reset ended at least
+100 cycles before, because an update whose last write left just before a
+reset is written again after it and keeps its credit until that walk ends.
+The bench runs a round on every channel and then a second one, and prints
+for each lane the updates taken during the reset and the cycles from the
+reset's end and from the walk's end to the 33rd.
 
 Shadow-hit latency
 ------------------
@@ -214,6 +228,13 @@ read, so neither case proves that one waited. The bench therefore counts the hit
 accepted after the first update's first write on ``dfi_`` and before its
 write to bank 15, prints the count, and fails the last case when fewer than
 half of its 80 hits met such a walk.
+
+The run ends with one hit on an idle block for each lane and channel. The
+bench sends an update and a lookup of the same index with no gap, so that the
+lane accepts the lookup in the first cycle in which it takes a flit, prints
+the latency of each hit, and fails unless the result is valid exactly 9
+cycles after the accept. It waits for the update's write to bank 15 before
+the next hit.
 
 The run prints one line for each seed and case, such as
 ``shadow: seed 33 worst 13 cycles over 256 hits``, and a line for each of the

@@ -23,6 +23,7 @@ module rlc_tb;
     int channel;
     longint accept_cycle = -1;
     longint last_cycle = -1;
+    longint result_cycle = -1;
     bit direct = 0;
     logic [255:0] direct_data;
     logic [3:0] direct_status;
@@ -337,6 +338,13 @@ module rlc_tb;
   // Last bank written for each update, by channel, lane and serial
   int written_bank [4][logic [32:0]];
 
+  // Cycles of the writes to bank 15, by channel and lane, and of the last write of each channel
+  longint walk_end_cycle [4][2][$];
+  longint last_write_cycle [4] = '{default: -1};
+
+  // Updates of the last reset credit round, by channel and lane
+  rlc_packet reset_updates [4][2][$];
+
   // Lookups lost to PHY resets
   int lost_lookups = 0;
 
@@ -445,8 +453,11 @@ module rlc_tb;
 
     // Note how far the writes of each update have come, by the serial and lane that its data carries
     always @(negedge phy_clk[c]) begin
-      if (dfi_cmd0_valid[c] === 1'b1 && dfi_cmd0_write[c] === 1'b1)
+      if (dfi_cmd0_valid[c] === 1'b1 && dfi_cmd0_write[c] === 1'b1) begin
         written_bank[c][{dfi_wrdata[c][32], dfi_wrdata[c][31:0]}] = int'(dfi_cmd0_bank[c]);
+        last_write_cycle[c] = cycle;
+        if (dfi_cmd0_bank[c] == 4'd15) walk_end_cycle[c][int'(dfi_wrdata[c][32])].push_back(cycle);
+      end
     end
   end
 
@@ -786,7 +797,11 @@ module rlc_tb;
       if ($isunknown({res_data[lane], res_tag[lane], res_status[lane]})) fail($sformatf("res%0d result unknown while valid", lane));
       if (res_ready[lane]) begin
         if (outstanding[lane].size() == 0) fail($sformatf("lane %0d returns a result with nothing outstanding", lane));
-        else check_result(outstanding[lane].pop_front(), res_data[lane], res_tag[lane], res_status[lane]);
+        else begin
+          rlc_packet done = outstanding[lane].pop_front();
+          done.result_cycle = cycle;
+          check_result(done, res_data[lane], res_tag[lane], res_status[lane]);
+        end
         results[lane]++;
         last_result_cycle[lane] = cycle;
       end
@@ -1623,6 +1638,46 @@ module rlc_tb;
     else close_group("hit as an update walk starts, both lanes sending", 120);
   endtask
 
+  // Time a shadow hit on an idle block for every lane and channel. Each lookup follows its
+  // update with no gap, so the lane accepts it in the first cycle in which it takes a flit.
+  task automatic shadow_idle();
+    settle();
+    for (int lane = 0; lane < 2; lane++) begin
+      idle_percent[lane] = 0;
+      ready_percent[lane] = 100;
+    end
+
+    // Let every walk of the earlier traffic end
+    for (int c = 0; c < 4; c++) wait_channel_quiet(c, 100);
+    $display("shadow: update then lookup of one index on an idle block, exactly 9 cycles");
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int c = 0; c < 4; c++) begin
+        logic [19:0] x = {18'h13C00 + 18'(4 * lane + c), 2'(c)};
+        rlc_packet write = update(lane, x);
+        rlc_packet read = lookup(lane, x);
+        int latency;
+        int waited = 0;
+        send(write);
+        send(read);
+        settle();
+        latency = int'(read.result_cycle - read.accept_cycle);
+        $display("shadow: idle hit on lane %0d channel %0d valid %0d cycles after its accept", lane, c, latency);
+        if (read.result_cycle < 0 || ready_low_cycle[lane] >= read.accept_cycle)
+          fail($sformatf("shadow: idle hit on lane %0d channel %0d could not be timed", lane, c));
+        else if (latency != 9)
+          fail($sformatf("shadow: idle hit on lane %0d channel %0d valid %0d cycles after its accept, expected 9", lane, c, latency));
+
+        // Wait for the update's last write so that the next case starts idle
+        while (walk_bank(c, write) != 15 && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (waited >= 2000) fail($sformatf("shadow: update of 0x%05h never wrote bank 15", x));
+        run(10);
+      end
+    end
+  endtask
+
   // Shadow-hit latency test
   task automatic test_shadow();
     int seeds = 1;
@@ -1643,6 +1698,7 @@ module rlc_tb;
     shadow_register_write();
     shadow_during_walk(0);
     shadow_during_walk(1);
+    shadow_idle();
     $display("shadow: %0d hits checked, %0d not counted, %0d late, worst %0d cycles", probes_checked, probes_skipped,
              probes_late, probe_worst);
   endtask
@@ -2065,6 +2121,100 @@ module rlc_tb;
     end
     run(600);
     settle();
+
+    // Round 1 on every channel, then round 2, so that each channel drains while the others run
+    $display("phy reset: shadow credits of both lanes while one channel is in reset");
+    for (int round = 1; round <= 2; round++) begin
+      for (int c = 0; c < 4; c++) reset_credit_round(c, round);
+    end
+    settle();
+  endtask
+
+  // Wait until every update of the last reset credit round on a channel has written bank 15
+  task automatic wait_reset_walks(int c);
+    int waited = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (reset_updates[c][lane][i]) begin
+        while (walk_bank(c, reset_updates[c][lane][i]) != 15 && waited < 5000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end
+    end
+    if (waited >= 5000) fail($sformatf("phy reset: updates of channel %0d still walking after 5000 cycles", c));
+  endtask
+
+  // Wait until a channel has sent no write and had no reset for a number of cycles. An update whose last write
+  // left just before a reset is written again after it, so its write to bank 15 alone does not show that it is done.
+  task automatic wait_channel_quiet(int c, int cycles);
+    int waited = 0;
+    while (waited < 5000) begin
+      longint reset_end = (phy_reset_end[c].size() > 0) ? phy_reset_end[c][phy_reset_end[c].size() - 1] : 0;
+      if (phy_rst_n[c] && cycle - last_write_cycle[c] >= cycles && cycle - reset_end >= cycles) break;
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 5000) fail($sformatf("channel %0d still writing after 5000 cycles", c));
+  endtask
+
+  // Hold one channel's PHY in reset while both lanes offer 33 updates for it. Each lane must take the
+  // last flits of exactly 32 during the reset and hold the 33rd until a walk of its own has ended after it.
+  task automatic reset_credit_round(int c, int round);
+    longint reset_start;
+    longint reset_end;
+    longint silence;
+    int waited = 0;
+
+    // Let the last write of every earlier update leave 100 cycles before the reset
+    wait_reset_walks(c);
+    wait_channel_quiet(c, 100);
+    for (int lane = 0; lane < 2; lane++) begin
+      reset_updates[c][lane].delete();
+      walk_end_cycle[c][lane].delete();
+    end
+    $display("phy reset: round %0d, both lanes offer 33 updates for channel %0d while its PHY is in reset", round, c);
+    fork
+      pulse_resets(0, 4'(1 << c), 400.0);
+      begin
+        while (phy_rst_n[c]) @(posedge core_clk);
+        silence = phy_reset_start[c][phy_reset_start[c].size() - 1] - last_write_cycle[c];
+        for (int k = 0; k < 33; k++) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            rlc_packet write = update(lane, {18'h18000 + 18'(256 * round + 64 * lane + k), 2'(c)});
+            reset_updates[c][lane].push_back(write);
+            send(write);
+          end
+        end
+      end
+    join
+    reset_start = phy_reset_start[c][phy_reset_start[c].size() - 1];
+    reset_end = phy_reset_end[c][phy_reset_end[c].size() - 1];
+    $display("phy reset: round %0d, channel %0d wrote last %0d cycles before its reset", round, c, silence);
+    if (silence < 20) fail($sformatf("phy reset: channel %0d wrote %0d cycles before its reset in round %0d", c, silence, round));
+
+    // Wait for the 33rd update of both lanes
+    while ((reset_updates[c][0][32].last_cycle < 0 || reset_updates[c][1][32].last_cycle < 0) && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    // Count the last flits taken during the reset, and compare the 33rd with the first walk end of its lane
+    for (int lane = 0; lane < 2; lane++) begin
+      int during = 0;
+      longint walk_end = -1;
+      longint last = reset_updates[c][lane][32].last_cycle;
+      foreach (walk_end_cycle[c][lane][i]) if (walk_end < 0 && walk_end_cycle[c][lane][i] > reset_end) walk_end = walk_end_cycle[c][lane][i];
+      foreach (reset_updates[c][lane][i]) begin
+        longint taken = reset_updates[c][lane][i].last_cycle;
+        if (taken >= reset_start && taken <= reset_end) during++;
+      end
+      $display("phy reset: round %0d lane %0d took %0d updates for channel %0d during the reset, the 33rd %0d cycles after the reset and %0d after its lane's first walk ended",
+               round, lane, during, c, last - reset_end, (walk_end < 0) ? -1 : last - walk_end);
+      if (during != 32) fail($sformatf("phy reset: lane %0d took %0d updates for channel %0d during its reset in round %0d, expected 32", lane, during, c, round));
+      else if (last < 0) fail($sformatf("phy reset: lane %0d never took the 33rd update for channel %0d in round %0d", lane, c, round));
+      else if (walk_end < 0 || last <= walk_end)
+        fail($sformatf("phy reset: lane %0d took the 33rd update for channel %0d in round %0d before a walk of the lane had ended", lane, c, round));
+    end
   endtask
 
   // Reset sweep test
