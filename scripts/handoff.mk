@@ -3,7 +3,10 @@
 HANDOFF = build/handoff
 HANDOFF_WORK = build/ho
 HANDOFF_SIGNOFF = build/signoff
-HANDOFF_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null)
+# Name the commit, dirty only for a change beyond the figures that sign-off records
+# make signoff rewrites runs/signoff.csv with --record, which leaves every source as committed.
+HANDOFF_COMMIT ?= $(shell commit=$$(git rev-parse --short HEAD 2>/dev/null) && \
+  { git diff --quiet HEAD -- . ':(exclude)runs/signoff.csv' && echo $$commit || echo $$commit-dirty; })
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 HANDOFF_CORNERS = slow typical fast
 

@@ -50,6 +50,15 @@ awk '/^  PIN req0_valid$/ { skip = 1 } !skip { print } /^  END req0_valid$/ { sk
 expect_failure lost_pin "$python" scripts/handoff_pins.py --report "$cases/lost_pin.txt" \
     --lef "$cases/lost_pin.lef" --gds "$handoff/gds/rlc_top.gds" --top-layer M7
 
+# Move one M9 strap of the block's VDD pin by half a strap pitch, onto no strap
+awk 'BEGIN { done = 0 }
+     /^  PIN VDD$/ { inside = 1 }
+     inside && !done && $1 == "RECT" { $2 -= 2.6; $4 -= 2.6; done = 1; $0 = "        " $0 }
+     /^  END VDD$/ { inside = 0 }
+     { print }' "$handoff/lef/rlc_top.lef" > "$cases/moved_supply_pin.lef"
+expect_failure moved_supply_pin "$python" scripts/handoff_pins.py --report "$cases/moved_supply_pin.txt" \
+    --lef "$cases/moved_supply_pin.lef" --gds "$handoff/gds/rlc_top.gds" --top-layer M7
+
 # Take the partition's M3 wires out of the block's GDS
 "$python" - "$handoff/gds/rlc_top.gds" "$cases/no_m3.gds" <<'EOF'
 import sys
