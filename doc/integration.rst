@@ -11,7 +11,10 @@ and what the chip around it must provide.
 
 Every figure below names the commit or run that made it. Unless a
 sentence says otherwise, the layouts are those of commit ``5c4c769``,
-built from a clean checkout by ``make signoff``.
+built from a clean checkout by ``make signoff``. The release run of
+release 1.0, at commit ``eeb0097``, rebuilt them from a clean checkout
+with the same sign-off figures, cell counts and wire lengths, and built
+the hand-off from them.
 
 What you receive
 ----------------
@@ -342,9 +345,10 @@ runs at ``5c4c769``.
 Open items
 ----------
 
-* The block is not signed off. In the clean run at ``5c4c769`` the
-  partition gave SIGNOFF PASS and the block failed only its mutant
-  check, which catches 24 of 30 against 26. Every other check of the
+* The block is not signed off. In the release run at ``eeb0097`` the
+  partition gave SIGNOFF PASS and the block SIGNOFF OPEN. Its mutant
+  check catches 25 of 30 against 26, and the five survivors change
+  nothing that a test at the ports can see. Every other check of the
   block passed, the check that the partition passed on the same GDS
   among them.
 * The throughput holds on the bench's seed, 1,901 results per 1,000
@@ -355,8 +359,6 @@ Open items
   against 25,000 (``5c4c769``), with ``WINDOW_DEPTH`` kept at 48 for
   throughput.
 * The bump positions of the drop analysis are not part of the hand-off.
-* No hand-off has yet been built from the runs at ``5c4c769``. The
-  release run builds it.
-
-The release run will measure again the timing, clock, drop and mutant
-figures above, and ``MANIFEST.csv`` will name its commit.
+* The pin check traces the supply nets on the two highest supply
+  layers only (M8 and M9 of the block, M5 and M6 of the partition).
+  The block's supply pins on M1, M2 and M6 are matched by place alone.

@@ -58,3 +58,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 2026-12-24_rlc_top_route_21,333f5dc,final,33.7,0.0,13.3,not recorded,0,10828,73347
 2026-12-24_rlc_chan_route_6,5c4c769,final,34.3,0.0,10.5,not recorded,0,18818,107679
 2026-12-24_rlc_top_route_22,5c4c769,final,15.2,0.0,13.2,not recorded,0,10843,73074
+2026-12-25_rlc_chan_release,eeb0097,final,34.3,0.0,10.5,not recorded,0,18818,107679
+2026-12-25_rlc_top_release,eeb0097,final,15.2,0.0,13.2,not recorded,0,10843,73074

@@ -26,25 +26,34 @@ purple, ECC brown, crossings pink, PHY sequencer olive).
 
 ## Status
 
-One `make signoff` from a clean checkout at commit `5c4c769` rebuilt
-both levels from the RTL to GDS and ran the sign-off command on each.
-The partition is signed off. The block is not: its mutant check misses
-by two mutants, and nothing else fails. Every project check of the same
-run passed (flat timing in both modes, clock, cell, hold and IR checks,
+This is release 1.0, commit `eeb0097`
+([doc/release.rst](doc/release.rst)). One `make signoff` from a clean
+checkout at that commit rebuilt both levels from the RTL to GDS and ran
+the sign-off command on each, and one `make handoff` in the same
+checkout built the hand-off views and passed their checks. The
+partition is signed off. The block is not: its mutant check misses by
+one mutant, the five survivors change nothing that a test at the ports
+can see, and nothing else fails. Every project check of the same run
+passed (flat timing in both modes, clock, cell, hold and IR checks,
 scan shift, equivalence, the four-state reset bench and the bump
-sources). The RTL changed after the
-freeze (`83b2ac5`) at `93eb114`, to meet the shadow-hit bound (design
-review L2 to L6). Every figure below comes from the layouts of
-`5c4c769`, unless a row names another run.
+sources). The RTL changed after the freeze (`83b2ac5`) at `93eb114`, to
+meet the shadow-hit bound (design review L2 to L6). The release run
+gave the same sign-off figures, cell counts and wire lengths as the
+clean run at `5c4c769`, whose layouts the pictures show. Every figure
+below holds for both runs, unless a row names another run.
 
 | level | sign-off run | verdict |
 |---|---|---|
-| `rlc_chan` | `make signoff` at `5c4c769`, clean build | SIGNOFF PASS: 27 checks pass |
-| `rlc_top` | `make signoff` at `5c4c769`, same build | SIGNOFF FAIL: 27 checks pass, levels among them; mutants fails (24 of 30 against 26), now listed in `signoff/pending`, so the next run reads OPEN |
+| `rlc_chan` | `make signoff` at `eeb0097`, clean build | SIGNOFF PASS: 27 checks pass |
+| `rlc_top` | `make signoff` at `eeb0097`, same build | SIGNOFF OPEN: 27 checks pass, levels among them; mutants (25 of 30 against 26) is listed in `signoff/pending` |
 
-The excerpts and the project checks of that run are in
-[runs/2026-12-24_make_signoff.rst](runs/2026-12-24_make_signoff.rst).
-The changes since the last whole runs are in
+The excerpts of the release run and its hand-off are in
+[runs/2026-12-25_release_1.0.rst](runs/2026-12-25_release_1.0.rst),
+those of the run at `5c4c769` in
+[runs/2026-12-24_make_signoff.rst](runs/2026-12-24_make_signoff.rst),
+and the mutant survivors in
+[runs/2026-12-25_top_mutants.rst](runs/2026-12-25_top_mutants.rst).
+The closure changes are in
 [runs/2026-12-24_shift_resets.rst](runs/2026-12-24_shift_resets.rst),
 [runs/2026-12-24_shadow_bound.rst](runs/2026-12-24_shadow_bound.rst) and
 [runs/2026-12-24_throughput.rst](runs/2026-12-24_throughput.rst).
@@ -63,8 +72,8 @@ The changes since the last whole runs are in
 | die area | 28,483 um2 partition, 175,600 um2 block | 28,483 and 174,234 um2 | sign-off goals |
 | router violations, unrouted nets | none | none at either level | sign-off routing check |
 | throughput | 1,875 results per 1,000 cycles | 1,901 on the bench's workload run; mean of eight long runs 1,874.9 (RTL of `83b2ac5`, listed) | sign-off bench; [runs/2026-12-24_throughput.rst](runs/2026-12-24_throughput.rst) |
-| shadow-hit latency | 12 cycles | at most 10 over 3,136 hits on eight seeds and seven directed cases | bench `shadow` |
-| mutants | 26 of 30 | 27 partition, 24 top | sign-off mutant checks |
+| shadow-hit latency | 12 cycles | at most 10 over 3,136 hits on eight seeds and seven directed cases; exactly 9 on an idle block | bench `shadow` |
+| mutants | 26 of 30 | 27 partition, 25 top (listed) | sign-off mutant checks at `eeb0097` |
 | coverage | 90% of lines and branches | 100% of lines at both levels, 99.7% and 99.6% of branches | sign-off coverage checks |
 | size | first plan 67,000 cells a partition, 25,000 top | 87,014 and 44,448 synthesized; 107,679 and 73,074 routed | synthesis and final reports at `5c4c769` |
 
@@ -86,22 +95,23 @@ Closed:
 - The flow of both levels from synthesis to GDS, with the block's supply
   pins on its M9 straps.
 - The hand-off views (`make handoff`) and their checks against the
-  layouts, built once from the clean run at `5c4c769`: 31 files, the
-  Liberty views within 1.1 ps of the routed layouts at every port group.
+  layouts, built from the release run at `eeb0097`: 31 files, the
+  Liberty views within 1.1 ps of the routed layouts at every port group,
+  and every supply strap of the two highest supply layers on its own net.
+- Release 1.0 at `eeb0097`, with its notes in
+  [doc/release.rst](doc/release.rst).
 
 Open, each in `signoff/pending` or the design review with its figure:
 
-- The top's mutant draw catches 24 of 30, against 26. The survivors and
-  why each is hard to reach at the ports are in `signoff/pending`.
+- The top's mutant draw catches 25 of 30, against 26. The five
+  survivors and why none shows at the ports are in `signoff/pending`.
 - The long-run throughput mean is 1,874.9 against 1,875. Three changes of
   the read path stayed within the seeds' spread, and the limit is the 128
   reorder slots of each lane.
 - Both levels are over their first planned sizes, and `WINDOW_DEPTH`
   stays at 48 for throughput.
-- The hand-off's pin check does not look at M9, where the block's supply
-  pins now are, and says nothing about it.
-- Release 1.0 (its notes and a `make signoff` and `make handoff` at the
-  release commit) is not made.
+- The hand-off's pin check matches the block's supply pins on M1, M2
+  and M6 by place only, and traces nets on M8 and M9 alone.
 
 ## Building
 
@@ -119,7 +129,7 @@ content of its inputs changes.
 | `make checks`, `make clock-checks`, `make flat-timing` | the project's own checks of the targets |
 | `make eqcheck`, `make scan-sim`, `make fourstate` | equivalence, scan shift and the four-state reset bench |
 | `make pictures` | layout pictures of both levels, routed and with the cells coloured by unit |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, offset table) in `build/handoff`, with their manifest and checks, after `make signoff` |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, offset table) in `build/handoff`, with their manifest and checks, after `make signoff`; `make handoff-bad-cases` then shows each check failing on a bad input |
 | `make model` | the Murphi models of the ordering protocol |
 | `signoff run signoff/rlc_top.toml` | the sign-off run of a level; only SIGNOFF PASS is signed off |
 
@@ -132,5 +142,6 @@ content of its inputs changes.
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers them
 - [doc/integration.rst](doc/integration.rst): what the chip must provide
+- [doc/release.rst](doc/release.rst): release 1.0, its views and known limitations
 - [doc/offsets.rst](doc/offsets.rst): the scheduled clock offsets (generated)
 - [runs/](runs): the run table and a record of each run that decided something
