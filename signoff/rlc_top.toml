@@ -1,6 +1,10 @@
 include = ["signoff/rlc_top.limits.toml", "signoff/rlc_top.sources.toml"]
 design = "design.json"
 
+# Give each tool ten times its time-out, because the mutant check reads the whole block as one design,
+# partitions included. Its equivalence proofs kept their CPU limits at this setting all the same.
+patience = 10
+
 # The partition's timing and layout views; an early run may point this at a placed partition's views
 [vars]
 views = "build/rlc_chan/abstract"
