@@ -71,8 +71,8 @@ plan.
    * - R10
      - A partition timed exactly to the PHY budgets leaves the strip's buffers no margin at the top.
      - medium
-     - The partition's SDC adds a strip allowance of 25 ps on inputs and 45 ps on outputs.
-     - flat timing on the ``dfiN_`` paths at SS and FF
+     - The partition's SDC adds a strip allowance, 40 ps on inputs and 85 ps on outputs since release 1.0.1, when the first allowances of 25 and 45 ps proved smaller than the strip's measured 31.5 and 72.9 ps.
+     - flat timing on the ``dfiN_`` paths at SS and FF, which fails where the top's share exceeds the allowance
    * - R11
      - An update ack or a register read of a backlogged channel holds a later shadow hit of its lane for about 60 cycles.
      - high

@@ -183,18 +183,28 @@ between a ``dfiN_`` port and its partition, only the south strip's port
 buffer and the ``phy_clkN`` buffer. The partition therefore times its
 ``dfi_`` ports against allowances above the limits.
 
-========= ========== ============ =========================================================
+========= ========== ============ ==========================================================
 port      limit      partition    allowance
-========= ========== ============ =========================================================
-input     750 ps     775 ps       one strip port buffer and 5 um of wire, 25 ps
-output    660 ps     705 ps       one strip port buffer (25 ps) and the clock buffer (20 ps)
-========= ========== ============ =========================================================
+========= ========== ============ ==========================================================
+input     750 ps     790 ps       40 ps for one strip port buffer and 5 um of wire
+output    660 ps     745 ps       85 ps for the ``phy_clkN`` buffer and one strip port buffer
+========= ========== ============ ==========================================================
 
 The clock buffer delays the partition's launch for an output, so it
 counts against the output budget. For an input it delays capture, which
 helps setup, and it is not credited. The minimum delays are 0 ps, so
 the partition meets hold at its PHY inputs against its own ``phy_clk``
 insertion.
+
+The allowances come from the flat timing of the release 1.0 layouts at
+SS with derates. There the top took up to 31.5 ps of an input and
+72.9 ps of an output. Of the output's share, ``phy_clkN`` takes 24.8 ps
+to the partition pin (the PHY's driver and a BUFx12f), and the port
+buffer, a BUFx2 into the 5 fF load, takes 45 ps. The PHY paths keep
+over 400 ps of slack at both levels, so the strip keeps its small port
+buffers and the partition takes the larger allowance. A faster port
+buffer would not bring the output under 45 ps, because the clock alone
+takes more than half of that.
 
 Clocks
 ------

@@ -427,8 +427,9 @@ proc first_load {instance port side} {
 # An input's share runs from the block pin to the first cell in the partition, against the
 # difference of the input delays. An output's share runs from the last cell in the partition to
 # the block pin, plus the phy_clk arrival at the partition pin, against the difference of the
-# output delays. The dfi_ ports carry nothing in the shift mode, so only the functional mode
-# compares them.
+# output delays. A share over its budget fails, because the partition's views would then carry
+# less than the limits up to the block pins. The dfi_ ports carry nothing in the shift mode, so
+# only the functional mode compares them.
 # Escape the brackets of a bus bit for a search by name
 proc escape {name} {
   string map {[ \\[ ] \\]} $name
@@ -485,8 +486,7 @@ if {$mode eq "func"} {
     }
     foreach {side share port budget} [list inputs $worst_input $worst_input_port $input_budget \
                                            outputs $worst_output $worst_output_port $output_budget] {
-      set verdict [expr {$share <= $budget ? "within" : "over"}]
-      figure "dfi${channel}_ $side: top share [ps $share] ps at $port, $verdict the budget of [ps $budget] ps"
+      judge [expr {$share <= $budget}] "dfi${channel}_ $side: top share [ps $share] ps at $port, budget [ps $budget] ps"
     }
   }
 }

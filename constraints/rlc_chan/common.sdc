@@ -62,10 +62,10 @@ set_input_delay {*}$core_outside -max 450 $result_ready
 set_input_delay {*}$core_outside -min 0 $result_ready
 
 # PHY port
-# At the top a strip port buffer of 20 to 25 ps stands between each dfi_ pin and this edge,
-# and a strip buffer delays phy_clk by about 20 ps on its way in. Inputs get 750 + 25 = 775 ps,
-# and the later capture that the clock buffer gives stays unclaimed as margin.
-# Outputs start 20 ps later and pass one buffer more, so they get 660 + 20 + 25 = 705 ps.
+# At the top a strip port buffer stands between each dfi_ pin and this edge, about 32 ps on an
+# input and 46 ps on an output into its 5 fF load, and phy_clk reaches this edge about 25 ps after
+# the block pin. Inputs get 750 + 40 = 790 ps, and the later capture that the clock gives stays
+# unclaimed as margin. Outputs start later and pass one buffer more, so they get 660 + 85 = 745 ps.
 # The functional mode times the port from the phy_clk pin edge, and shift from the mean arrival.
 set phy_inputs [get_ports {dfi_rddata_valid dfi_rddata}]
 set phy_outputs [get_ports {dfi_cmd0_valid dfi_cmd0_write dfi_cmd0_bank dfi_cmd0_addr
@@ -75,9 +75,9 @@ if {$phy_from_pin} {
 } else {
     set phy_edge $phy_outside
 }
-set_input_delay {*}$phy_edge -max 775 $phy_inputs
+set_input_delay {*}$phy_edge -max 790 $phy_inputs
 set_input_delay {*}$phy_edge -min 0 $phy_inputs
-set_output_delay {*}$phy_edge -max 705 $phy_outputs
+set_output_delay {*}$phy_edge -max 745 $phy_outputs
 set_output_delay {*}$phy_edge -min 0 $phy_outputs
 
 # Resets

@@ -75,6 +75,12 @@ printf 'level,name,launch,capture,delay_ps,reason\nflat_case,stale,req_reg,u_cha
 FLAT_OFFSETS=$out/stale_offsets.csv run_case stale_offset 1 "offset stale names no instance in u_chan1/gone_reg" \
     "flat_timing: FAIL"
 
+# Give the partition's PHY ports the allowances that the strip of the small block exceeds
+sed -e 's/-max 800 \$phy_inputs/-max 775 $phy_inputs/' -e 's/-max 760 \$phy_outputs/-max 705 $phy_outputs/' \
+    $cases/chan.sdc > "$out/tight_chan.sdc"
+FLAT_CHAN_SDC=$out/tight_chan.sdc run_case strip_over 1 "inputs 750.0 ps at the top and 775.0 ps at the partition" \
+    "dfi0_ outputs: top share" "budget 45.0 ps: FAIL" "flat_timing: FAIL"
+
 # Name a top netlist that does not exist
 FLAT_TOP_NETLIST=$cases/absent.v run_case missing 1 "missing input $cases/absent.v" "flat_timing: FAIL"
 

@@ -3,9 +3,9 @@
 # PHY port
 set phy_inputs [get_ports dfi_rddata]
 set phy_outputs [get_ports dfi_wrdata]
-set_input_delay -clock phy_clk -max 775 $phy_inputs
+set_input_delay -clock phy_clk -max 800 $phy_inputs
 set_input_delay -clock phy_clk -min 0 $phy_inputs
-set_output_delay -clock phy_clk -max 705 $phy_outputs
+set_output_delay -clock phy_clk -max 760 $phy_outputs
 set_output_delay -clock phy_clk -min 0 $phy_outputs
 
 # Crossings between core_clk and phy_clk
