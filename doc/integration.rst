@@ -37,11 +37,11 @@ file                           content
 ``netlist/rlc_top.v``          the routed netlist
 ``netlist/rlc_top.pg.v``       the routed netlist with supply connections, for LVS
 ``spef/rlc_top_SS.spef``       parasitics of the sign-off extraction, and ``_TT`` and ``_FF``
-``sdc/rlc_top/func.sdc``       constraints of the functional mode, and ``shift.sdc`` for the scan
-                               shift mode, both reading ``common.sdc``
+``sdc/rlc_top/func_slow.sdc``  constraints of the functional mode at SS, and ``_typical`` and
+                               ``_fast`` at TT and FF, and ``shift_*`` for the scan shift mode
 ``doc/offsets.rst``            the scheduled clock offsets, with ``offsets.csv``
 ``MANIFEST.csv``               every file with its size, SHA-256, commit and the run that made it
-``*_check.txt``                the reports of the GDS, pin and view checks
+``*_check.txt``                the reports of the GDS, pin, view and constraint checks
 ============================== ===================================================================
 
 The partition's own views, netlists, parasitics and constraints come
@@ -60,10 +60,37 @@ the clock figures at the SRAM pins rest on these models, so their
 figures are estimates. The drop analysis takes fixed SRAM powers (see
 Power), so its figures are estimates too.
 
-The constraints find the mean clock arrival at the block's registers
-with a procedure of the sign-off environment, which ``common.sdc``
-sources. Outside that environment you give the reference clock edge of
-the lane ports yourself, as Clocks describes.
+The constraints come as one file for each mode and corner. They hold
+only standard SDC commands and source nothing, so any timing tool reads
+them as they are. The port budgets count from the mean clock arrival
+at the block's registers, which each file gives as numbers for its
+corner. A virtual clock stands for each clock that has such ports,
+``core_clk_ports`` for ``core_clk`` and, in the partition's files,
+``phy_clk_ports`` for its PHY scan chains, with the same period. Its early and late latency is the
+early and late arrival at the register nearest the mean, derates
+included. The header of each file names the layout and commit that the
+figures come from. Time the block with the clocks propagated, as the
+files set them.
+
+``make handoff`` checks every file. It times the ports of both levels
+in both modes and at every corner twice on the same layout, once under
+the plain file alone and once under the project's own constraints, and
+compares the worst setup and hold slack of each port group.
+``sdc_check.txt`` lists every row. The project's constraints time the
+ports against a reference register inside the block, so an output earns
+a credit for the clock path that its launching register shares with
+that register. A virtual clock shares no path and earns none. The
+check therefore compares the plain files with the project's timing
+without that credit, within 2 ps, and fails a plain file that gives
+more slack than the project's timing with it. The plain files are
+therefore pessimistic on outputs by that credit, which the release notes
+give for the release run.
+
+The block's files are taken with the partition as its timing view, as
+sign-off times the block, so the mean arrival of ``core_clk`` counts
+only the top's own registers. No register of the top runs on
+``phy_clkN``, so the block's PHY scan chains keep the ``phy_clkN`` pin
+edge as their reference.
 
 Placement and pins
 ------------------

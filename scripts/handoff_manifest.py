@@ -56,7 +56,10 @@ def describe(relative, signoff, work):
         level, extraction = stem.rsplit("_", 1)
         return f"copy of parasitics/{extraction}.spef of the {signoff_run(signoff, level)}"
     if parts[0] == "sdc":
-        return f"copy of constraints/{parts[1]}/{name}"
+        mode, corner = stem.split("_", 1)
+        return (f"plain constraints of {parts[1]} in the {mode} mode at {corner}, taken from the layout in the session"
+                f" logged in {work}/sdc/{parts[1]}_{stem}_project.log, {signoff_run(signoff, parts[1])},"
+                f" parasitics {EXTRACTIONS[corner]}")
     if parts[0] == "doc":
         return f"copy of doc/{name}"
     if name.endswith("_check.txt"):

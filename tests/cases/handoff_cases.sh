@@ -28,7 +28,8 @@ expect_failure() {
 
 # Check that the good inputs are there
 for file in "$handoff/lef/rlc_top.lef" "$handoff/gds/rlc_top.gds" "$handoff/gds/rlc_chan.gds" \
-            "$handoff/lib/rlc_chan_slow.lib" "$work/check/rlc_chan_fast_layout.tsv"; do
+            "$handoff/lib/rlc_chan_slow.lib" "$work/check/rlc_chan_fast_layout.tsv" \
+            "$handoff/sdc/rlc_top/func_slow.sdc" "$work/sdc/rlc_top_func_slow_project.tsv"; do
     if [ ! -r "$file" ]; then
         echo "handoff_cases: missing $file; run make handoff first: FAIL"
         exit 1
@@ -87,6 +88,40 @@ if ! make --no-print-directory HANDOFF="$cases/handoff" HANDOFF_WORK="$cases" \
 fi
 expect_failure slow_view_as_fast "$python" scripts/handoff_compare.py --tables "$cases/check" \
     --views "$cases/handoff/lib" --levels rlc_chan --corners fast --tolerance 5 --report "$cases/slow_view.txt"
+
+# Cut the block's lane input budget from 405 to 305 ps in its plain constraints
+# The session reads the hand-off's netlists, parasitics and partition views through links, which
+# make is told to keep, and the case compares it with the project's tables of the real run.
+mkdir -p "$cases/handoff/sdc/rlc_top" "$cases/handoff/netlist" "$cases/handoff/spef" "$cases/handoff/gds" \
+    "$cases/handoff/lib" "$cases/handoff/lef" "$cases/sdc"
+sed 's/-max 405 \$lane_inputs$/-max 305 $lane_inputs/' "$handoff/sdc/rlc_top/func_slow.sdc" \
+    > "$cases/handoff/sdc/rlc_top/func_slow.sdc"
+if cmp -s "$handoff/sdc/rlc_top/func_slow.sdc" "$cases/handoff/sdc/rlc_top/func_slow.sdc"; then
+    echo "handoff_cases: cut_lane_budget: no lane input budget of 405 ps to cut: FAIL"
+    failures=$((failures + 1))
+fi
+kept=(-o "$cases/handoff/sdc/rlc_top/func_slow.sdc")
+for level in rlc_chan rlc_top; do
+    for file in gds/$level.gds netlist/$level.v netlist/$level.pg.v spef/${level}_SS.spef spef/${level}_TT.spef \
+                spef/${level}_FF.spef; do
+        ln -sfn "$(realpath "$handoff/$file")" "$cases/handoff/$file"
+        kept+=(-o "$cases/handoff/$file")
+    done
+done
+for file in lib/rlc_chan_slow.lib lib/rlc_chan_typical.lib lib/rlc_chan_fast.lib lef/rlc_chan.lef; do
+    ln -sfn "$(realpath "$handoff/$file")" "$cases/handoff/$file"
+    kept+=(-o "$cases/handoff/$file")
+done
+cp "$work/sdc/rlc_top_func_slow_project.tsv" "$work/sdc/rlc_top_func_slow_unshared.tsv" "$cases/sdc/"
+echo "handoff_cases: cut_lane_budget: timing the block at SS under the cut constraints"
+if ! make --no-print-directory HANDOFF="$cases/handoff" HANDOFF_WORK="$cases" "${kept[@]}" \
+    "$cases/sdc/rlc_top_func_slow_plain.tsv" > "$cases/cut_lane_budget_timing.log" 2>&1; then
+    echo "handoff_cases: cut_lane_budget: the cut constraints could not be timed: FAIL"
+    tail -n 5 "$cases/cut_lane_budget_timing.log"
+    failures=$((failures + 1))
+fi
+expect_failure cut_lane_budget "$python" scripts/handoff_sdc_check.py --tables "$cases/sdc" --levels rlc_top \
+    --modes func --corners slow --tolerance 2 --report "$cases/cut_lane_budget.txt"
 
 # Hand off a layout that sign-off did not judge
 mkdir -p "$cases/signoff/rlc_chan" "$cases/signoff/rlc_top"
