@@ -11,6 +11,7 @@ include flow/common.mk
 include model/murphi/model.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
+include scripts/account.mk
 
 .DEFAULT_GOAL := final
 .PHONY: synth floorplan place cts route final pictures
