@@ -337,7 +337,15 @@ dict for {chain order} $chain_order {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm Y] connect $out_net
-  $buffer setLocation {*}[$last getLocation]
+
+  # Place the buffer at the port, inside the core, and leave the wire from the chain end to repair
+  # A buffer at the chain end left up to 36 fF of wire behind the port, and the level above then
+  # saw over 320 ps of slew at the pin through the timing view.
+  set pin_box [$out_port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
   puts "scan_stitch: chain $chain on [dict get $chain_domain $chain], [llength $order] flops"
