@@ -1,5 +1,110 @@
+Releases
+========
+
+Each release is one commit. One ``make signoff`` rebuilds it from a clean checkout, and one
+``make handoff`` in the same checkout writes and checks its views. The newest release comes
+first.
+
+Release 1.0.1
+-------------
+
+The release run of 1.0.1 was made at commit ``57f4b75``, and it did not make the release. The
+partition passed, but the block failed its electrical check on the slew at the partitions'
+``scan_out[3]`` pins, besides the listed mutant miss. Release 1.0 therefore stays the released
+version. The fix is commit ``9ee19b6``, which has not yet had a release run. The RTL and the
+bench are those of release 1.0. The run record "Release run at 57f4b75" under runs/ gives the
+reports' lines.
+
+What changed
+~~~~~~~~~~~~
+
+- The PHY strip allowances of the specification are 40 ps on inputs and 85 ps on outputs, in
+  place of 25 and 45 ps. The flat timing of release 1.0 measured the top's share at up to 31.5
+  and 72.9 ps. The port buffers are BUFx2 and the clock buffer with the PHY's driver takes about
+  25 ps, so even the fastest port buffer leaves the output over 45 ps. The partition's SDC now
+  times its ``dfi_`` ports at 790 and 745 ps, and the flat timing fails where a share exceeds
+  its allowance. The partition's PHY paths keep over 400 ps of slack.
+- The hand-off SDCs are plain SDC, one file for each level, mode and corner. Each gives the mean
+  clock arrival that the port budgets count from as the latency of a virtual port clock, and
+  sources nothing. ``make handoff`` times every file against the project's constraints on the
+  same layout (see the views below), and ``make handoff-bad-cases`` shows the check failing on a cut
+  lane budget.
+- The top's sign-off configuration sets ``patience = 10``. The mutant check's proofs kept their
+  CPU limits of 20 s and 127 s all the same, so survivors 25 and 26 stay undecided (run record
+  "Mutants of the top with a longer time-out").
+- ``make account`` gives the cells and power of each level by unit, kind and buffered net (run
+  record "Cells and power of the release layouts by unit, kind and buffered net").
+
+Sign-off of the run at 57f4b75
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======== ================================================================================
+level    verdict of the release run
+======== ================================================================================
+rlc_chan SIGNOFF PASS, 27 checks pass
+rlc_top  SIGNOFF FAIL, 26 checks pass, electrical fails and the mutant check is open (25 of 30
+         against 26)
+======== ================================================================================
+
+The electrical check found 8 pins over the 320 ps slew limit at SS in both modes, the
+``scan_out[3]`` pin of each partition and the strip buffer behind it, the worst at 333.4 ps. In
+release 1.0 the same pins had stood at up to 310.6 ps. The scan stitching had put each
+``scan_out`` buffer at the last flop of its chain, so up to 36 fF of wire inside the partition lay
+behind the pin, and the partition's timing view gives the block a slow edge there. Timed flat,
+the slew at the strip buffer was 285.6 ps. Commit ``9ee19b6`` places the buffer at its port.
+On its layouts the block's electrical check, run alone, passes with the worst slew at 265.9 ps
+(``u_chan1/rs0_data[248]``). Timed on the layout's own parasitics there, the partitions'
+``scan_out`` pins stand at 17.7 ps.
+
+Every project check of the same run passed: flat timing of the block in both modes at SS and FF,
+with the top's share of the PHY paths (32.2 ps in, 72.0 ps out) within the new allowances, the
+clock, cell, hold and drop checks of both levels, the scan shift through every chain,
+equivalence, the four-state reset simulation and the bump sources.
+
+Views of the run at 57f4b75
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are built as for release 1.0 below, except the SDC. The hand-off now holds one SDC
+file for each level, mode and corner (``sdc/rlc_top/func_slow.sdc`` and so on), written from the
+routed layout under the project's constraints. Each file gives the mean clock arrival that the
+port budgets count from as the early and late latency of a port clock (``core_clk_ports``), and
+holds only standard SDC commands. The block's files take the partition as its timing view, as
+sign-off does.
+
+Four checks run on the views, and the build stops when one fails: the GDS, pin and view checks
+of release 1.0, and the constraint check. The constraint check times the ports of both levels
+in both modes and at every corner twice on the same layout, once under the plain file alone in
+a session without the sign-off command's procedures, and once under the project's constraints,
+and compares the worst setup and hold slack of each port group. The project's constraints time
+ports against a reference register inside the level, so an output earns a credit for the clock
+path that its launching register shares with that register, which a latency number cannot
+carry. The check therefore allows 2 ps against the project's timing without that credit, and
+fails a plain file that gives more slack than the project's timing with it. In the run at
+``57f4b75`` all 192 rows matched to 0.01 ps, and the credit that the plain files forgo reached
+13.4 ps at the partition and 50.3 ps at the block. The view check's largest difference was
+4.1 ps over 96 rows.
+
+Known limitations at 9ee19b6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No release run has been made at ``9ee19b6``. Its electrical check passed alone, and the other
+  sign-off checks of the block were last run at ``57f4b75``.
+- The block is not signed off. The mutant check of the block catches 25 of 30 against 26, and
+  ``patience`` does not reach the proofs that would decide survivors 25 and 26.
+- The plain SDC files time outputs more pessimistically than the project's constraints, by the
+  credit that the project's reference register earns on the clock path that it shares with the
+  launching register. A number cannot carry that credit.
+- The mean of eight long workload runs is 1,874.9 results per 1,000 cycles against 1,875.
+- Both levels are larger than the first plan, with ``WINDOW_DEPTH`` kept at 48 for throughput.
+- The SRAMs have typical Liberty views only, so every figure that rests on them is an estimate.
+  The drop analysis and the power figures take fixed SRAM powers, 66 mW of the block's figure.
+- The kit has one extraction, so the three SPEF files are the same.
+- The pin check traces supply nets only on the two highest supply layers. The block's M1, M2 and
+  M6 supply pins are matched by place alone.
+- The bump positions of the drop analysis are not part of the hand-off.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the lookup controller is commit ``eeb0097``. It holds the RTL of ``93eb114``,
 and was rebuilt from a clean checkout by one ``make signoff`` and handed off by one ``make
@@ -7,7 +112,7 @@ handoff`` in the same checkout. The run record "Release run at eeb0097" under ru
 reports' lines, and the commits after ``eeb0097`` change only documents and records.
 
 Sign-off
---------
+~~~~~~~~
 
 ======== ================================================================================
 level    verdict of the release run
@@ -26,7 +131,7 @@ five survivors, with the reason that no test at the ports can see each, are list
 ``signoff/pending``. Every timing, clock, power, layout and rule-deck check of both levels passes.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed databases of the release
 run, and lists each file with its size, SHA-256, the commit and the run that made it in
@@ -57,7 +162,7 @@ routed layout at each port group and corner and allows 5 ps. In the release run 
 difference was 1.1 ps over 96 rows.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The block is not signed off, as above. The mutant check of the block catches 25 of 30
   against 26.

@@ -26,33 +26,34 @@ purple, ECC brown, crossings pink, PHY sequencer olive).
 
 ## Status
 
-This is release 1.0, commit `eeb0097`
-([doc/release.rst](doc/release.rst)). One `make signoff` from a clean
-checkout at that commit rebuilt both levels from the RTL to GDS and ran
-the sign-off command on each, and one `make handoff` in the same
-checkout built the hand-off views and passed their checks. The
-partition is signed off. The block is not: its mutant check misses by
-one mutant, the five survivors change nothing that a test at the ports
-can see, and nothing else fails. Every project check of the same run
-passed (flat timing in both modes, clock, cell, hold and IR checks,
-scan shift, equivalence, the four-state reset bench and the bump
-sources). The RTL changed after the freeze (`83b2ac5`) at `93eb114`, to
-meet the shadow-hit bound (design review L2 to L6). The release run
-gave the same sign-off figures, cell counts and wire lengths as the
-clean run at `5c4c769`, whose layouts the pictures show. Every figure
-below holds for both runs, unless a row names another run.
+Release 1.0 (commit `eeb0097`, [doc/release.rst](doc/release.rst))
+is the released version: the partition is signed off, and the block
+is not, because its mutant check catches 25 of 30 against 26.
+
+The release run of 1.0.1, one `make signoff` and one `make handoff`
+from a clean checkout of `57f4b75`, did not make the release. The
+partition passed again. The block failed its electrical check on the
+slew at the partitions' `scan_out[3]` pins (333.4 ps against 320 ps at
+SS), besides the mutant miss. Commit `9ee19b6` places each scan-out
+buffer at its port, and on its layouts the block's electrical check,
+run alone, passes with 265.9 ps. Equivalence, the scan shift, the cell
+and hold checks and the flat timing passed there too, but the full
+release run at `9ee19b6` has not been made. The figures below are those
+of the run at `57f4b75` unless a row names another.
 
 | level | sign-off run | verdict |
 |---|---|---|
-| `rlc_chan` | `make signoff` at `eeb0097`, clean build | SIGNOFF PASS: 27 checks pass |
-| `rlc_top` | `make signoff` at `eeb0097`, same build | SIGNOFF OPEN: 27 checks pass, levels among them; mutants (25 of 30 against 26) is listed in `signoff/pending` |
+| `rlc_chan` | `make signoff` at `57f4b75`, clean build | SIGNOFF PASS: 27 checks pass |
+| `rlc_top` | `make signoff` at `57f4b75`, same build | SIGNOFF FAIL: 26 checks pass; electrical fails (8 pins over the slew limit, fixed at `9ee19b6`); mutants (25 of 30 against 26) is listed in `signoff/pending` |
+| `rlc_top` | `signoff run --only electrical` on the layouts of `9ee19b6` | electrical passes, 13 of 13 items; no other check was run |
 
-The excerpts of the release run and its hand-off are in
+The excerpts of the run at `57f4b75` are in
+[runs/2026-12-25_release_1.0.1.rst](runs/2026-12-25_release_1.0.1.rst),
+those of release 1.0 in
 [runs/2026-12-25_release_1.0.rst](runs/2026-12-25_release_1.0.rst),
-those of the run at `5c4c769` in
-[runs/2026-12-24_make_signoff.rst](runs/2026-12-24_make_signoff.rst),
 and the mutant survivors in
-[runs/2026-12-25_top_mutants.rst](runs/2026-12-25_top_mutants.rst).
+[runs/2026-12-25_top_mutants.rst](runs/2026-12-25_top_mutants.rst) and
+[runs/2026-12-25_mutant_patience.rst](runs/2026-12-25_mutant_patience.rst).
 The closure changes are in
 [runs/2026-12-24_shift_resets.rst](runs/2026-12-24_shift_resets.rst),
 [runs/2026-12-24_shadow_bound.rst](runs/2026-12-24_shadow_bound.rst) and
@@ -60,22 +61,37 @@ The closure changes are in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS | 0 ps | +41.7 ps partition, +27.5 ps top (sign-off); +10.8 ps timed flat | sign-off slack check; `make flat-timing` |
-| hold at SS and FF | 0 ps | +10.4 ps partition, +12.9 ps top (sign-off, worst corner); +10.5 ps timed flat at FF, both modes | sign-off slack check; `make flat-timing` |
-| core_clk insertion | 650 ps from the block pin | 584.9 to 588.4 ps at SS through the partitions (top 353.7 to 357.2 ps, partition 231.2 ps); 619.4 ps timed flat with derates | `make clock-checks`, `make flat-timing` |
-| PHY clock insertion | 380 ps from the partition pin | 110.0 ps at SS (128.9 ps from the block pin) | `make clock-checks` |
-| skew | 60 ps in a partition, 120 ps across | 29.6 ps in the partition, 16.8 ps at the top at SS; 37.3 ps across the block, timed flat with derates | `make clock-checks`, `make flat-timing` |
-| scheduled offsets | none over 120 ps | none applied: the three planned paths meet setup by 62.1, 450.7 and 92.4 ps; the cap is 61.6 ps | [doc/offsets.rst](doc/offsets.rst) |
-| hold buffers | under 7% of cell area | 3.78% partition, 2.20% top | `make checks` |
-| static IR drop | 3% for each rail, summed | VDD 1.77%, VSS 1.88% summed (partition VDD 0.40%, VSS 0.37%; top VDD 1.37%, VSS 1.51%, under its 2%) | `make check-ir` on both sign-off runs |
-| SLVT cells | at most 28% | 4.0% partition, 10.2% top | `make checks` |
+| setup at SS | 0 ps | +31.5 ps partition, +29.9 ps top (sign-off); +9.0 ps timed flat | sign-off slack check; `make flat-timing` |
+| hold at SS and FF | 0 ps | +10.2 ps partition, +13.5 ps top (sign-off, worst corner); +10.5 ps timed flat at FF, both modes | sign-off slack check; `make flat-timing` |
+| slew | 320 ps | 333.4 ps at the partitions' `scan_out[3]` pins in the block (fail); 265.9 ps on the layouts of `9ee19b6` | sign-off electrical check |
+| core_clk insertion | 650 ps from the block pin | 602.5 to 609.0 ps at SS through the partitions (top 338.9 to 345.4 ps, partition 263.6 ps); 636.0 ps timed flat with derates | `make clock-checks`, `make flat-timing` |
+| PHY clock insertion | 380 ps from the partition pin | 114.4 ps at SS (133.1 ps from the block pin) | `make clock-checks` |
+| skew | 60 ps in a partition, 120 ps across | 32.0 ps in the partition, 17.3 ps at the top at SS; 47.5 ps across the block, timed flat with derates | `make clock-checks`, `make flat-timing` |
+| scheduled offsets | none over 120 ps | none applied: the three planned paths meet setup by 66.3, 442.7 and 105.3 ps; the cap is 41.0 ps | [doc/offsets.rst](doc/offsets.rst) |
+| PHY strip share | 40 ps in, 85 ps out (specification) | 32.2 ps in, 72.0 ps out at SS | `make flat-timing` |
+| hold buffers | under 7% of cell area | 4.11% partition, 1.75% top | `make checks` |
+| static IR drop | 3% for each rail, summed | VDD 1.74%, VSS 2.02% summed (partition VDD 0.38%, VSS 0.51%; top VDD 1.37%, VSS 1.51%, under its 2%) | `make check-ir` on both sign-off runs |
+| SLVT cells | at most 28% | 4.3% partition, 16.5% top | `make checks` |
 | die area | 28,483 um2 partition, 175,600 um2 block | 28,483 and 174,234 um2 | sign-off goals |
 | router violations, unrouted nets | none | none at either level | sign-off routing check |
 | throughput | 1,875 results per 1,000 cycles | 1,901 on the bench's workload run; mean of eight long runs 1,874.9 (RTL of `83b2ac5`, listed) | sign-off bench; [runs/2026-12-24_throughput.rst](runs/2026-12-24_throughput.rst) |
 | shadow-hit latency | 12 cycles | at most 10 over 3,136 hits on eight seeds and seven directed cases; exactly 9 on an idle block | bench `shadow` |
-| mutants | 26 of 30 | 27 partition, 25 top (listed) | sign-off mutant checks at `eeb0097` |
+| mutants | 26 of 30 | 27 partition, 25 top (listed) | sign-off mutant checks |
 | coverage | 90% of lines and branches | 100% of lines at both levels, 99.7% and 99.6% of branches | sign-off coverage checks |
-| size | first plan 67,000 cells a partition, 25,000 top | 87,014 and 44,448 synthesized; 107,679 and 73,074 routed | synthesis and final reports at `5c4c769` |
+| size | first plan 67,000 cells a partition, 25,000 top | 87,002 and 44,434 synthesized; 108,653 and 74,071 routed | sign-off size figures |
+
+Power on the workload, at TT, was 39.0 mW for the partition and 289.4 mW
+for the block in the sign-off runs of release 1.0, and 38.7 and 289.9 mW in
+the run at `57f4b75`. The partition's figure is the Liberty power
+of its cells and SRAMs with the workload's activity, plus the fixed 3 mW and
+6 mW that the limits give its two SRAMs (9.0 mW, while the read-only workload
+leaves both SRAMs idle). The block's figure counts each partition at its own
+run's figure (38.95 mW in release 1.0), the top's own cells at 45.7 mW (20.9 mW of registers, 9.7 mW
+of clock network), the ten reorder SRAMs' Liberty power at 57.9 mW and their
+fixed 3 mW each. So 66 mW of the block's figure is set by the limits and not
+measured. The account of release 1.0 is in
+[runs/2026-12-25_cells_power.rst](runs/2026-12-25_cells_power.rst)
+(`make account`).
 
 Closed:
 
@@ -95,16 +111,27 @@ Closed:
 - The flow of both levels from synthesis to GDS, with the block's supply
   pins on its M9 straps.
 - The hand-off views (`make handoff`) and their checks against the
-  layouts, built from the release run at `eeb0097`: 31 files, the
-  Liberty views within 1.1 ps of the routed layouts at every port group,
-  and every supply strap of the two highest supply layers on its own net.
+  layouts: the Liberty views against the routed layouts at every port
+  group, every supply strap of the two highest supply layers on its own
+  net, and plain SDC files for each level, mode and corner, which source
+  nothing and are timed against the project's constraints on the same
+  layout. The run at `57f4b75` wrote 38 files and passed every check.
+- The PHY strip allowances of the specification agree with the layout,
+  and the flat timing fails where the top's share exceeds them.
+- The account of cells and power by unit, kind and buffered net
+  (`make account`).
 - Release 1.0 at `eeb0097`, with its notes in
   [doc/release.rst](doc/release.rst).
 
 Open, each in `signoff/pending` or the design review with its figure:
 
+- The release run at `9ee19b6`, which holds the fix of the block's slew
+  at the partitions' `scan_out` pins. Until it is made, the block's
+  other sign-off checks stand at `57f4b75`.
 - The top's mutant draw catches 25 of 30, against 26. The five
   survivors and why none shows at the ports are in `signoff/pending`.
+  The sign-off command's `patience` setting does not reach the proofs
+  that would decide two of them, so the row's reason starts with `tool:`.
 - The long-run throughput mean is 1,874.9 against 1,875. Three changes of
   the read path stayed within the seeds' spread, and the limit is the 128
   reorder slots of each lane.
@@ -129,7 +156,8 @@ content of its inputs changes.
 | `make checks`, `make clock-checks`, `make flat-timing` | the project's own checks of the targets |
 | `make eqcheck`, `make scan-sim`, `make fourstate` | equivalence, scan shift and the four-state reset bench |
 | `make pictures` | layout pictures of both levels, routed and with the cells coloured by unit |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, offset table) in `build/handoff`, with their manifest and checks, after `make signoff`; `make handoff-bad-cases` then shows each check failing on a bad input |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, plain SDC for each mode and corner, offset table) in `build/handoff`, with their manifest and checks, after `make signoff`; `make handoff-bad-cases` then shows each check failing on a bad input |
+| `make account` | cells and power of each level by unit, kind and buffered net, from a build's layouts and its sign-off's parasitics and activity (`ACCOUNT_BUILD` names another build) |
 | `make model` | the Murphi models of the ordering protocol |
 | `signoff run signoff/rlc_top.toml` | the sign-off run of a level; only SIGNOFF PASS is signed off |
 
@@ -142,6 +170,6 @@ content of its inputs changes.
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers them
 - [doc/integration.rst](doc/integration.rst): what the chip must provide
-- [doc/release.rst](doc/release.rst): release 1.0, its views and known limitations
+- [doc/release.rst](doc/release.rst): the releases, their views and known limitations
 - [doc/offsets.rst](doc/offsets.rst): the scheduled clock offsets (generated)
 - [runs/](runs): the run table and a record of each run that decided something
