@@ -187,3 +187,24 @@ power already counts was not examined. The grouping by buffered net follows the 
 that a chain reaches in the order of the tables, so a chain that serves both a bus and other logic
 counts once, with the bus. The unit of an unnamed cell follows the unit pictures' vote, not the
 RTL hierarchy, which the flat netlists no longer hold.
+
+The layouts of 57f4b75
+----------------------
+
+``make account`` ran again on the clean build of the release run at ``57f4b75`` (record "Release
+run at 57f4b75"), in 11.8 minutes. Its totals again equal the sign-off's figures. The tables
+move little.
+
+====================================  ==================  ==================
+figure                                ``eeb0097``         ``57f4b75``
+====================================  ==================  ==================
+partition power, sign-off             38.95 mW            38.74 mW
+block power, sign-off                 289.41 mW           289.86 mW
+top's own power                       133.6 mW            134.9 mW
+of it, cells                          45.7 mW             47.0 mW
+of it, reorder SRAMs                  87.9 mW             87.9 mW
+top cells added since synthesis       29,152              30,069
+of them, on the result buses          6,098               6,752
+of them, on the request buses         2,815               3,027
+partition cells added                 21,065              22,773
+====================================  ==================  ==================
