@@ -66,9 +66,9 @@ them as they are. The port budgets count from the mean clock arrival
 at the block's registers, which each file gives as numbers for its
 corner. A virtual clock stands for each clock that has such ports,
 ``core_clk_ports`` for ``core_clk`` and, in the partition's files,
-``phy_clk_ports`` for its PHY scan chains, with the same period. Its early and late latency is the
-early and late arrival at the register nearest the mean, derates
-included. The header of each file names the layout and commit that the
+``phy_clk_ports`` for its PHY scan chains, with the same period. Its
+early and late latency is the early and late arrival at the register
+nearest the mean, derates included. The header of each file names the layout and commit that the
 figures come from. Time the block with the clocks propagated, as the
 files set them.
 
@@ -83,8 +83,8 @@ that register. A virtual clock shares no path and earns none. The
 check therefore compares the plain files with the project's timing
 without that credit, within 2 ps, and fails a plain file that gives
 more slack than the project's timing with it. The plain files are
-therefore pessimistic on outputs by that credit, which the release notes
-give for the release run.
+pessimistic on outputs by that credit, up to 50.3 ps at the block in
+the run at ``57f4b75``.
 
 The block's files are taken with the partition as its timing view, as
 sign-off times the block, so the mean arrival of ``core_clk`` counts
