@@ -87,8 +87,9 @@ fails a plain file that gives more slack than the project's timing with it. In t
 Known limitations at 9ee19b6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- No release run has been made at ``9ee19b6``. Its electrical check passed alone, and the other
-  sign-off checks of the block were last run at ``57f4b75``.
+- No release run has been made at ``9ee19b6``. On its layouts, in a working build, the
+  partition's sign-off gave SIGNOFF PASS and the block's electrical check passed alone. The
+  block's other sign-off checks were last run at ``57f4b75``.
 - The block is not signed off. The mutant check of the block catches 25 of 30 against 26, and
   ``patience`` does not reach the proofs that would decide survivors 25 and 26.
 - The plain SDC files time outputs more pessimistically than the project's constraints, by the

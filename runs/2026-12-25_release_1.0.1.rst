@@ -128,6 +128,8 @@ the new cut lane budget among them::
 Not checked
 -----------
 
-The full release run at ``9ee19b6`` has not been made. The electrical check at that commit ran
-alone, and the block's other sign-off checks there were not run. The hand-off of ``57f4b75``
-carries the layouts with the slew failure.
+The full release run at ``9ee19b6`` has not been made. On its layouts in the working build,
+``signoff run signoff/rlc_chan.toml -j 6`` gave ``SIGNOFF PASS rlc_chan: 29 passed`` in 78
+minutes, and the block's electrical check passed alone. A full run of the block beside the
+partition's was stopped when the machine ran out of memory, so the block's other sign-off checks
+stand at ``57f4b75``. The hand-off of ``57f4b75`` carries the layouts with the slew failure.

@@ -36,16 +36,18 @@ partition passed again. The block failed its electrical check on the
 slew at the partitions' `scan_out[3]` pins (333.4 ps against 320 ps at
 SS), besides the mutant miss. Commit `9ee19b6` places each scan-out
 buffer at its port, and on its layouts the block's electrical check,
-run alone, passes with 265.9 ps. Equivalence, the scan shift, the cell
-and hold checks and the flat timing passed there too, but the full
-release run at `9ee19b6` has not been made. The figures below are those
+run alone, passes with 265.9 ps. The partition's full sign-off,
+equivalence, the scan shift, the cell and hold checks and the flat
+timing passed there too, but the release run at `9ee19b6` has not been
+made. The figures below are those
 of the run at `57f4b75` unless a row names another.
 
 | level | sign-off run | verdict |
 |---|---|---|
 | `rlc_chan` | `make signoff` at `57f4b75`, clean build | SIGNOFF PASS: 27 checks pass |
 | `rlc_top` | `make signoff` at `57f4b75`, same build | SIGNOFF FAIL: 26 checks pass; electrical fails (8 pins over the slew limit, fixed at `9ee19b6`); mutants (25 of 30 against 26) is listed in `signoff/pending` |
-| `rlc_top` | `signoff run --only electrical` on the layouts of `9ee19b6` | electrical passes, 13 of 13 items; no other check was run |
+| `rlc_chan` | `signoff run` on the layouts of `9ee19b6` in a working build | SIGNOFF PASS: 29 checks pass, lock and record among them |
+| `rlc_top` | `signoff run --only electrical` on the layouts of `9ee19b6` | electrical passes, 13 of 13 items; a full run beside the partition's was stopped by the machine running out of memory |
 
 The excerpts of the run at `57f4b75` are in
 [runs/2026-12-25_release_1.0.1.rst](runs/2026-12-25_release_1.0.1.rst),
