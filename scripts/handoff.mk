@@ -237,8 +237,17 @@ $(HANDOFF_WORK)/check/rlc_top_%_layout.tsv: $(HANDOFF_WORK)/rlc_top/inputs $(HAN
 	  $(HANDOFF_SIGNOFF)/rlc_top/layout/final.v,$(call handoff_spef,rlc_top,$*),$(call handoff_spef,rlc_chan,$*),\
 	  $(HANDOFF_CHAN_INSTANCES),$(HANDOFF_FLAT_LIBS),)
 
-# Copy the offset table
-$(HANDOFF)/doc/%: doc/%
+# Write the offset table from this build's clock runs
+# The page in doc/ names the runs that it was last written from, which may be another build's.
+HANDOFF_CLOCK_RUNS = $(foreach level,rlc_chan rlc_top,$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_RESULTS)/$(level)_$(corner)_func.txt))
+$(HANDOFF)/doc/offsets.rst: $(CLOCK_OFFSETS) $(HANDOFF_CLOCK_RUNS) scripts/offset_table.py scripts/clock_results.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	python3 scripts/offset_table.py --offsets $(CLOCK_OFFSETS) --chan $(CLOCK_RESULTS) --top $(CLOCK_RESULTS) \
+	  --corners "$(CLOCK_CORNERS)" --core-limit $(CLOCK_CORE_LIMIT) --offset-limit $(CLOCK_OFFSET_LIMIT) \
+	  --output $@ --out $(HANDOFF_WORK)/offset_table.txt
+
+# Copy the offset list
+$(HANDOFF)/doc/offsets.csv: $(CLOCK_OFFSETS)
 	@mkdir -p $(@D)
 	cp $< $@
 

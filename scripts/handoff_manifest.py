@@ -60,6 +60,8 @@ def describe(relative, signoff, work):
         return (f"plain constraints of {parts[1]} in the {mode} mode at {corner}, taken from the layout in the session"
                 f" logged in {work}/sdc/{parts[1]}_{stem}_project.log, {signoff_run(signoff, parts[1])},"
                 f" parasitics {EXTRACTIONS[corner]}")
+    if parts[0] == "doc" and name.endswith(".rst"):
+        return "offset table written from doc/offsets.csv and the clock runs in build/checks/clock"
     if parts[0] == "doc":
         return f"copy of doc/{name}"
     if name.endswith("_check.txt"):
