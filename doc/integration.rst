@@ -83,8 +83,8 @@ that register. A virtual clock shares no path and earns none. The
 check therefore compares the plain files with the project's timing
 without that credit, within 2 ps, and fails a plain file that gives
 more slack than the project's timing with it. The plain files are
-pessimistic on outputs by that credit, up to 50.3 ps at the block in
-the run at ``57f4b75``.
+pessimistic on outputs by that credit, up to 47.3 ps at the block in
+the release run of 1.0.1 at ``2598b25``.
 
 The block's files are taken with the partition as its timing view, as
 sign-off times the block, so the mean arrival of ``core_clk`` counts

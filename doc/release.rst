@@ -8,12 +8,18 @@ first.
 Release 1.0.1
 -------------
 
-The release run of 1.0.1 was made at commit ``57f4b75``, and it did not make the release. The
-partition passed, but the block failed its electrical check on the slew at the partitions'
-``scan_out[3]`` pins, besides the listed mutant miss. Release 1.0 therefore stays the released
-version. The fix is commit ``9ee19b6``, which has not yet had a release run. The RTL and the
-bench are those of release 1.0. The run record "Release run at 57f4b75" under runs/ gives the
-reports' lines.
+Release 1.0.1 of the lookup controller is commit ``2598b25``. It was rebuilt from a clean
+checkout by one ``make signoff`` and handed off by one ``make handoff`` in the same checkout. The
+partition passes sign-off. The block's sign-off is open on its mutant check alone, as in release
+1.0, and every other check of both levels passes. The RTL and the bench are those of release
+1.0. The run record "Release run at 2598b25" under runs/ gives the reports' lines.
+
+A first release run, at commit ``57f4b75``, failed the block's electrical check on the slew at
+the partitions' ``scan_out[3]`` pins (333.4 ps against 320 ps at SS). The scan stitching had put
+each ``scan_out`` buffer at the last flop of its chain, so up to 36 fF of wire inside the
+partition lay behind the pin, and the partition's timing view gives the block a slow edge there.
+Commit ``9ee19b6`` places the buffer at its port. The run record "Release run at 57f4b75" gives
+that run.
 
 What changed
 ~~~~~~~~~~~~
@@ -29,40 +35,44 @@ What changed
   sources nothing. ``make handoff`` times every file against the project's constraints on the
   same layout (see the views below), and ``make handoff-bad-cases`` shows the check failing on a cut
   lane budget.
+- Each partition's ``scan_out`` buffer is placed at its port. The block's worst slew fell from
+  310.6 ps in release 1.0 to 265.9 ps.
 - The top's sign-off configuration sets ``patience = 10``. The mutant check's proofs kept their
   CPU limits of 20 s and 127 s all the same, so survivors 25 and 26 stay undecided (run record
   "Mutants of the top with a longer time-out").
 - ``make account`` gives the cells and power of each level by unit, kind and buffered net (run
   record "Cells and power of the release layouts by unit, kind and buffered net").
 
-Sign-off of the run at 57f4b75
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sign-off
+~~~~~~~~
 
 ======== ================================================================================
 level    verdict of the release run
 ======== ================================================================================
 rlc_chan SIGNOFF PASS, 27 checks pass
-rlc_top  SIGNOFF FAIL, 26 checks pass, electrical fails and the mutant check is open (25 of 30
-         against 26)
+rlc_top  SIGNOFF OPEN, 27 checks pass and the mutant check is open (25 of 30 against 26)
 ======== ================================================================================
 
-The electrical check found 8 pins over the 320 ps slew limit at SS in both modes, the
-``scan_out[3]`` pin of each partition and the strip buffer behind it, the worst at 333.4 ps. In
-release 1.0 the same pins had stood at up to 310.6 ps. The scan stitching had put each
-``scan_out`` buffer at the last flop of its chain, so up to 36 fF of wire inside the partition lay
-behind the pin, and the partition's timing view gives the block a slow edge there. Timed flat,
-the slew at the strip buffer was 285.6 ps. Commit ``9ee19b6`` places the buffer at its port.
-On its layouts the block's electrical check, run alone, passes with the worst slew at 265.9 ps
-(``u_chan1/rs0_data[248]``). Timed on the layout's own parasitics there, the partitions'
-``scan_out`` pins stand at 17.7 ps.
-
 Every project check of the same run passed: flat timing of the block in both modes at SS and FF,
-with the top's share of the PHY paths (32.2 ps in, 72.0 ps out) within the new allowances, the
+with the top's share of the PHY paths (31.9 ps in, 71.4 ps out) within the allowances, the
 clock, cell, hold and drop checks of both levels, the scan shift through every chain,
 equivalence, the four-state reset simulation and the bump sources.
 
-Views of the run at 57f4b75
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The block is therefore not signed off. Its mutant check misses the bar by one mutant, with the
+same five survivors as in release 1.0, listed with their reasons in ``signoff/pending``.
+
+============================ ===================== =====================
+figure of the release run    ``rlc_chan``          ``rlc_top``
+============================ ===================== =====================
+setup slack, sign-off        +35.2 ps              +38.9 ps
+hold slack, sign-off         +8.9 ps               +12.2 ps
+worst slew                   221.9 ps              265.9 ps
+placed cells                 107,969               72,448
+power on the workload, TT    38.71 mW              288.25 mW
+============================ ===================== =====================
+
+Views
+~~~~~
 
 The views are built as for release 1.0 below, except the SDC. The hand-off now holds one SDC
 file for each level, mode and corner (``sdc/rlc_top/func_slow.sdc`` and so on), written from the
@@ -79,19 +89,20 @@ and compares the worst setup and hold slack of each port group. The project's co
 ports against a reference register inside the level, so an output earns a credit for the clock
 path that its launching register shares with that register, which a latency number cannot
 carry. The check therefore allows 2 ps against the project's timing without that credit, and
-fails a plain file that gives more slack than the project's timing with it. In the run at
-``57f4b75`` all 192 rows matched to 0.01 ps, and the credit that the plain files forgo reached
-13.4 ps at the partition and 50.3 ps at the block. The view check's largest difference was
-4.1 ps over 96 rows.
+fails a plain file that gives more slack than the project's timing with it. In the release run
+all 192 rows matched to 0.01 ps, and the credit that the plain files forgo reached 17.7 ps at
+the partition and 47.3 ps at the block. The view check's largest difference was 3.6 ps over 96
+rows.
 
-Known limitations at 9ee19b6
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Known limitations
+~~~~~~~~~~~~~~~~~
 
-- No release run has been made at ``9ee19b6``. On its layouts, in a working build, the
-  partition's sign-off gave SIGNOFF PASS and the block's electrical check passed alone. The
-  block's other sign-off checks were last run at ``57f4b75``.
-- The block is not signed off. The mutant check of the block catches 25 of 30 against 26, and
-  ``patience`` does not reach the proofs that would decide survivors 25 and 26.
+- The block is not signed off, as above, and ``patience`` does not reach the proofs that would
+  decide survivors 25 and 26.
+- The hand-off's ``doc/offsets.rst`` is the page as committed at ``2598b25``, written from the
+  clock runs at ``57f4b75`` (cap 41.0 ps). The release run's own page, committed after it, gives
+  a cap of 67.9 ps. Neither applies an offset. Later hand-offs write the page from their own
+  build.
 - The plain SDC files time outputs more pessimistically than the project's constraints, by the
   credit that the project's reference register earns on the clock path that it shares with the
   launching register. A number cannot carry that credit.

@@ -188,23 +188,25 @@ that a chain reaches in the order of the tables, so a chain that serves both a b
 counts once, with the bus. The unit of an unnamed cell follows the unit pictures' vote, not the
 RTL hierarchy, which the flat netlists no longer hold.
 
-The layouts of 57f4b75
-----------------------
+The layouts of 57f4b75 and 2598b25
+----------------------------------
 
 ``make account`` ran again on the clean build of the release run at ``57f4b75`` (record "Release
-run at 57f4b75"), in 11.8 minutes. Its totals again equal the sign-off's figures. The tables
-move little.
+run at 57f4b75"), in 11.8 minutes, and on that of the release run at ``2598b25`` (record "Release
+run at 2598b25"), in 7.2 minutes. Both totals again equal the sign-off's figures. The tables
+move little. At ``2598b25`` the top gains fewer cells on the request buses, whose longest net
+now runs on M6.
 
-====================================  ==================  ==================
-figure                                ``eeb0097``         ``57f4b75``
-====================================  ==================  ==================
-partition power, sign-off             38.95 mW            38.74 mW
-block power, sign-off                 289.41 mW           289.86 mW
-top's own power                       133.6 mW            134.9 mW
-of it, cells                          45.7 mW             47.0 mW
-of it, reorder SRAMs                  87.9 mW             87.9 mW
-top cells added since synthesis       29,152              30,069
-of them, on the result buses          6,098               6,752
-of them, on the request buses         2,815               3,027
-partition cells added                 21,065              22,773
-====================================  ==================  ==================
+====================================  ==================  ==================  ==================
+figure                                ``eeb0097``         ``57f4b75``         ``2598b25``
+====================================  ==================  ==================  ==================
+partition power, sign-off             38.95 mW            38.74 mW            38.71 mW
+block power, sign-off                 289.41 mW           289.86 mW           288.25 mW
+top's own power                       133.6 mW            134.9 mW            133.4 mW
+of it, cells                          45.7 mW             47.0 mW             45.5 mW
+of it, reorder SRAMs                  87.9 mW             87.9 mW             87.9 mW
+top cells added since synthesis       29,152              30,069              28,464
+of them, on the result buses          6,098               6,752               6,628
+of them, on the request buses         2,815               3,027               2,827
+partition cells added                 21,065              22,773              21,563
+====================================  ==================  ==================  ==================

@@ -133,3 +133,6 @@ The full release run at ``9ee19b6`` has not been made. On its layouts in the wor
 minutes, and the block's electrical check passed alone. A full run of the block beside the
 partition's was stopped when the machine ran out of memory, so the block's other sign-off checks
 stand at ``57f4b75``. The hand-off of ``57f4b75`` carries the layouts with the slew failure.
+
+The release run at ``2598b25``, which holds the fix, was made later (record "Release run at
+2598b25"): the partition passed, and the block was open on its mutant check alone.

@@ -64,3 +64,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 2026-12-25_rlc_top_release_1.0.1,57f4b75,final,32.1,0.0,13.8,not recorded,0,11036,74071
 2026-12-25_rlc_chan_route_7,9ee19b6,final,27.5,0.0,10.0,not recorded,0,18793,107969
 2026-12-25_rlc_top_route_23,9ee19b6,final,31.5,0.0,12.7,not recorded,0,10783,72448
+2026-12-25_rlc_chan_release_1.0.1_2598b25,2598b25,final,27.5,0.0,10.0,not recorded,0,18793,107969
+2026-12-25_rlc_top_release_1.0.1_2598b25,2598b25,final,31.5,0.0,12.7,not recorded,0,10783,72448
