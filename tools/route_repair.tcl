@@ -8,11 +8,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Keep the route before repair
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
-# Repair setup and hold on extracted wires
+# Repair setup and hold on extracted wires, padding only the hold ends that miss the margin
 # Hold at the SRAM inputs is missed by up to 20 ps after routing, because the macros ask for
 # 50 ps of hold and the repairs before routing judged them on estimated wires.
 repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -hold_args -hold_missed_only -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Save the repaired route
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

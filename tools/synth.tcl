@@ -24,6 +24,14 @@ foreach macro $::env(SYNTH_MACROS) {
 # Bar flops without scan twins
 set_dont_use $::env(SYNTH_DONT_USE)
 
+# Gate the clock of register groups that share an enable
+# A held flop's clock pin draws 1.34 uW on the workload against 0.12 uW behind a closed gate, and
+# an ICGx1 draws about half a flop's clock power. Groups of 8 bits and more pay for the gate, its
+# enable logic and its branch of the clock tree; smaller ones keep their multiplexers. Without a
+# limit of 64 bits a gate, the gate's drive split the partition's 5,666 gated bits over 782 gates.
+unset_dont_use ICGx1_ASAP7_75t_L
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64
+
 # Keep every source register
 set_register_policy keep
 set_keep_registers
@@ -53,6 +61,9 @@ if {[info exists ::env(SYNTH_STAGES_DIR)]} {
   set stage_options [list -stages $::env(SYNTH_STAGES_DIR)]
 }
 synthesize -effort high {*}$stage_options
+if {[info exists ::env(SYNTH_STAGES_DIR)]} {
+  write_hints $::env(SYNTH_STAGES_DIR)
+}
 report_results
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_cell_usage -flat > $out_dir/cells.rpt

@@ -155,6 +155,19 @@ with open(os.path.join(TOOL_DIR, "job.yaml")) as template:
         threads=arguments.threads,
         budget=arguments.budget,
     )
+
+# Add the keys that the hints of synthesis ask for, such as the treatment of inferred clock gates
+hints_file = os.path.join(work, arguments.hints, "hints.lec")
+if not os.path.isfile(hints_file):
+    fail(f"no hints.lec in {os.path.join(work, arguments.hints)}")
+with open(hints_file) as lines:
+    for line in lines:
+        match = re.match(r"# the job needs (\w+): (.+)$", line.strip())
+        if match:
+            job += f"{match.group(1)}: {match.group(2)}\n"
+            say(f"job key from the hints: {match.group(1)}: {match.group(2)}")
+        elif not line.startswith("#"):
+            break
 job_file = arguments.run + ".yaml"
 with open(os.path.join(work, job_file), "w") as output:
     output.write(job)
