@@ -336,7 +336,8 @@ module rlc_chan
     .phy_rst    (chan_phy_rst),
     .pop_valid  (phy_cmd_valid),
     .pop_word   (phy_cmd_word),
-    .pop_ready  (phy_cmd_ready)
+    .pop_ready  (phy_cmd_ready),
+    .test_enable(scan_en)
   );
 
   // PHY sequencer
@@ -371,7 +372,8 @@ module rlc_chan
     .core_rst   (chan_core_rst),
     .pop_valid  (ret_valid),
     .pop_word   (ret_word),
-    .pop_ready  (ret_ready)
+    .pop_ready  (ret_ready),
+    .test_enable(scan_en)
   );
 
   // recompute the check bits of read data

@@ -1,6 +1,7 @@
 // Return word crossing
 module rlc_ret_crossing (input logic phy_clk, input logic phy_rst, input logic push_valid, input logic [rlc_pkg::RET_WORD_BITS-1:0] push_word, output logic push_ready,
-                         input logic core_clk, input logic core_rst, output logic pop_valid, output logic [rlc_pkg::RET_WORD_BITS-1:0] pop_word, input logic pop_ready);
+                         input logic core_clk, input logic core_rst, output logic pop_valid, output logic [rlc_pkg::RET_WORD_BITS-1:0] pop_word, input logic pop_ready,
+                         input logic test_enable);
 
   localparam int WIDTH = rlc_pkg::RET_WORD_BITS;
   localparam int DEPTH = 8;
@@ -56,10 +57,25 @@ module rlc_ret_crossing (input logic phy_clk, input logic phy_rst, input logic p
     end
   end
 
-  always_ff @(posedge phy_clk) begin
-    if (push) begin
-      storage[write_pointer[2:0]] <= push_word;
+  // Clock each storage row only when it is written
+  // The rows hold in all but one push of eight. Synthesis can't gate them itself, because the
+  // words are read under the crossing's delay constraint.
+  for (genvar row = 0; row < DEPTH; row++) begin : storage_row
+    logic             row_clock;
+    logic [WIDTH-1:0] word;
+
+    rlc_clock_gate u_gate (
+      .clk         (phy_clk),
+      .enable      (push && write_pointer[2:0] == 3'(row)),
+      .test_enable (test_enable),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      word <= push_word;
     end
+
+    assign storage[row] = word;
   end
 
   // Pop side
