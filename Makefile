@@ -58,7 +58,7 @@ ROUTE_SCRIPTS = $(wildcard flow/*route*.tcl flow/*/*route*.tcl flow/*final*.tcl 
 define level
 $(1)_RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
 $(1)_SDC_FILES = $$(sort $$($(1)_SDC) $$(wildcard $$(dir $$($(1)_SDC))*.sdc))
-$(1)_FLOW_INPUTS = $$($(1)_SDC_FILES) $$(sort $$(filter-out %/abstract.tcl,$$(wildcard flow/$(1)/*)) flow/common.mk $$(filter-out flow/picture.tcl flow/report.tcl,$$(wildcard flow/*.tcl)))
+$(1)_FLOW_INPUTS = $$($(1)_SDC_FILES) $$(sort $$(filter-out %/abstract.tcl,$$(wildcard flow/$(1)/*)) flow/common.mk tools/pre_floorplan.tcl $$(filter-out flow/picture.tcl flow/report.tcl,$$(wildcard flow/*.tcl)))
 $(1)_CTS_INPUTS = $$(filter-out $$(ROUTE_SCRIPTS),$$($(1)_FLOW_INPUTS))
 $(1)_PLACE_INPUTS = $$(filter-out $$(CTS_SCRIPTS),$$($(1)_CTS_INPUTS))
 
@@ -103,7 +103,7 @@ build/$(1)/place/figures.txt: build/$(1)/place/$(1).def flow/report.tcl
 	  $$(call flow_script,flow/$(1)/config.mk,build/$(1)/orfs,$$($(1)_FLOW_SDC),flow/report.tcl,3_report)
 
 build/$(1)/cts.inputs: build/$(1)/place/$(1).def FORCE
-	$$(call record,build/$(1)/place/$(1).def $$($(1)_CTS_INPUTS),$$(flow_command))
+	$$(call record,build/$(1)/place/$(1).def $$($(1)_CTS_INPUTS) tools/hold_repair.tcl,$$(flow_command))
 
 build/$(1)/cts/done: build/$(1)/cts.inputs
 	@echo "clock tree of $(1)"
@@ -116,7 +116,7 @@ build/$(1)/cts/figures.txt: build/$(1)/cts/done flow/report.tcl
 	  $$(call flow_script,flow/$(1)/config.mk,build/$(1)/orfs,$$($(1)_FLOW_SDC),flow/report.tcl,4_report)
 
 build/$(1)/route.inputs: build/$(1)/cts/done FORCE
-	$$(call record,build/$(1)/cts.inputs $$($(1)_FLOW_INPUTS) tools/route_repair.tcl tools/extract.tcl tools/wiring.tcl,$$(flow_command))
+	$$(call record,build/$(1)/cts.inputs $$($(1)_FLOW_INPUTS) tools/route_repair.tcl tools/global_route_repair.tcl tools/extract.tcl tools/wiring.tcl,$$(flow_command))
 
 build/$(1)/route/done: build/$(1)/route.inputs
 	@echo "routing of $(1)"

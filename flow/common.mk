@@ -21,7 +21,7 @@ override export DONT_USE_CELLS = $(BARRED_CELLS)
 # and SRAM inputs past the hold-buffer area limit. Only that repair gets them, since setup repair
 # and slew repair took them as port buffers and rebuffers.
 export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/barred_cells.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/tools/pre_floorplan.tcl
 
 # Floorplan
 # Sizes and offsets are multiples of 0.576 um, the common pitch of M2 to M7, so that the
@@ -52,6 +52,12 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Repair on the global routes
+# The project's hook repairs after global routing in place of the stock step, to take the delay
+# cells for hold.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_repair.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -6,10 +6,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Order the scan chains by the built tree
+if { $::env(SCAN_ORDER_BY_GATE) } {
+  source $::env(PROJECT_DIR)/flow/cts_scan_chains.tcl
+  estimate_parasitics -placement
+}
+
+# Repair setup
 repair_timing_helper -setup
 
 # Repair hold with the delay cells
-unset_dont_use [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
-repair_timing_helper -hold
-set_dont_use [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
+source $::env(PROJECT_DIR)/tools/hold_repair.tcl
+hold_repair
 detailed_placement

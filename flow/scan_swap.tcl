@@ -15,6 +15,39 @@ if { $scan_enable_net == "NULL" } {
   $scan_enable_port connect $scan_enable_net
 }
 
+# Drive the test enable of every clock gate from scan_en
+# Synthesis ties the test enable of the gates that it infers low, which would stop their flops in
+# shift mode. The gates of the RTL's wrapper already have scan_en there.
+set gates {}
+foreach inst [$block getInsts] {
+  if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+set moved_gates 0
+foreach inst $gates {
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if { $old_net == $scan_enable_net } {
+    continue
+  }
+  if { $old_net != "NULL" } {
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable_net
+  incr moved_gates
+
+  # Remove a tie cell that drives nothing else
+  if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1 } {
+    set tie [[lindex [$old_net getITerms] 0] getInst]
+    if { [regexp {^TIE} [[$tie getMaster] getName]] } {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+puts "scan_swap: $moved_gates clock gates take their test enable from scan_en"
+
 # Sort the flops
 set plain_flops {}
 set scan_flops 0

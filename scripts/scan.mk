@@ -2,11 +2,11 @@
 
 include tools/scan_sim.mk
 
-# Final netlists and the stitch's chain reports
+# Final netlists and the chain reports of the order after the clock tree
 SCAN_CHAN_NETLIST ?= build/rlc_chan/final/rlc_chan.v
 SCAN_TOP_NETLIST ?= build/rlc_top/final/rlc_top.v
-SCAN_CHAN_REPORT ?= build/rlc_chan/place/scan_chains.rpt
-SCAN_TOP_REPORT ?= build/rlc_top/place/scan_chains.rpt
+SCAN_CHAN_REPORT ?= build/rlc_chan/cts/scan_chains.rpt
+SCAN_TOP_REPORT ?= build/rlc_top/cts/scan_chains.rpt
 
 # Commands of the two levels
 scan_sim_chan = SCAN_SIMULATOR="$(SCAN_SIMULATOR)" scripts/scan_shift_sim.sh --top rlc_chan \

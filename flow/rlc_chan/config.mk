@@ -38,3 +38,6 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS_CORE = 0 1 2 3 4 5
 export SCAN_CHAINS_PHY = 6 7
 export SCAN_CHAIN_REPORT = $(LEVEL_DIR)/place/scan_chains.rpt
+# The chains are ordered again after the clock tree, each clock gate's flops one after the other.
+export SCAN_CHAIN_ORDER_REPORT = $(LEVEL_DIR)/cts/scan_chains.rpt
+export SCAN_ORDER_BY_GATE = 1

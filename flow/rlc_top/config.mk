@@ -40,6 +40,9 @@ export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)/place.tcl
 export SCAN_CHAINS_CORE = 0 1 2 3
 export SCAN_CHAIN_REPORT = $(LEVEL_DIR)/place/scan_chains.rpt
+# The chains are ordered again after the clock tree, each clock gate's flops one after the other.
+export SCAN_CHAIN_ORDER_REPORT = $(LEVEL_DIR)/cts/scan_chains.rpt
+export SCAN_ORDER_BY_GATE = 1
 
 # Final report
 # M8 and M9 carry the top's mesh and need resistance values for the drop analysis.

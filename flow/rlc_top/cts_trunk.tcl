@@ -89,6 +89,7 @@ foreach index {0 1 2 3} {
 # its delay and the gate's when it balances the SRAM against the registers. Detailed placement
 # after the tree legalizes both.
 set moved 0
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
@@ -110,12 +111,24 @@ foreach inst [$block getInsts] {
   set buffer [trunk_buffer [[$clock_pin getNet] getName] BUFx6f_ASAP7_75t_SL \
     [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $pin_y] [string map {. _} [$inst getName]]_clock_buffer]
   set_dont_touch [get_cells [$buffer getName]]
+  lappend sram_gates [$gate getName]
   incr moved
 }
 puts "Moved and buffered $moved clock gates at their SRAMs' clock pins"
 
-# Hand the root net to the tree builder
-# Each clock gate drives one reorder SRAM, so its net needs no tree. Left off the list, the gate
-# is balanced with the time behind it counted, which puts the SRAM's clock pin at the latency of
-# the registers that feed it.
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [list $root_net]]]
+# Hand the root net and the register gates' nets to the tree builder
+# Each SRAM's clock gate drives one reorder SRAM, so its net needs no tree. Left off the list, the
+# gate is balanced with the time behind it counted, which puts the SRAM's clock pin at the
+# latency of the registers that feed it. The gates that synthesis puts on register groups drive
+# up to 64 flops across the band, and their nets get trees of their own.
+set tree_nets [list $root_net]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[$inst getName] ni $sram_gates} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "Clock nets for the tree builder: [llength $tree_nets]"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
