@@ -231,6 +231,31 @@ for level in levels:
     sections.append((f"Power of {level} by group (mW)",
                      table(["group", "internal", "switching", "leakage", "total", "sign-off"], rows)))
 
+# Leakage by threshold at TT
+rows = []
+for level in levels:
+    level_data = data[level]
+    sums = collections.OrderedDict((vt, [0, 0.0, 0.0]) for vt in ("SL", "L", "R", "SRAM"))
+    for cell in level_data["cells"]:
+        if cell["kind"] in ("fill", "tap", "partition"):
+            continue
+        if cell["kind"] == "sram":
+            vt = "SRAM"
+        else:
+            match = re.search(r"_ASAP7_75t_(SL|L|R)$", cell["cell"])
+            if not match:
+                fail(f"no threshold in the cell name {cell['cell']} of {level}")
+            vt = match.group(1)
+        sums[vt][0] += 1
+        sums[vt][1] += cell["watts"][2]
+        sums[vt][2] += sum(cell["watts"])
+    total = sum(entry[2] for entry in sums.values())
+    for vt, (count, leakage, power) in sums.items():
+        rows.append([level, vt, f"{count:,}", milliwatts(leakage), f"{100 * leakage / total:.2f}"])
+    say(f"{level}: leakage {milliwatts(sum(entry[1] for entry in sums.values()))} mW of {milliwatts(total)} mW in Liberty power")
+sections.append(("Leakage by threshold at TT (mW, and % of the level's Liberty power)",
+                 table(["level", "threshold", "cells", "leakage", "% of power"], rows)))
+
 # Find the capacitance of the nets that the partitions drive at the top
 # The partition's Liberty view has no power, so the timer gives these nets no switching power, and
 # the partition's own run loads its ports with the constraints' 5 fF alone.

@@ -1,6 +1,10 @@
 include = "signoff/rlc_chan.limits.toml"
 design = "designs/rlc_chan.json"
 
+# The bench run that gives the activity for power; -D workload="test=mixed +seed=1" measures the mixed run
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/rlc_chan/synth/rlc_chan.v"
 def = "build/rlc_chan/final/rlc_chan.def"
@@ -66,7 +70,7 @@ reason = "Gray-coded FIFO pointers, each taken through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cmd_crossing.storage", "u_ret_crossing.storage"]
+from = ["u_cmd_crossing.storage_row[*].word", "u_ret_crossing.storage_row[*].word"]
 reason = "FIFO words, loaded on the reading side only after the write pointer has passed its synchronizer"
 
 [[crossing]]
@@ -76,4 +80,4 @@ modes = ["func"]
 reason = "the raw resets reach only u_core_reset_sync, u_chan_core_reset_sync and u_chan_phy_reset_sync"
 
 [power]
-workload = "test=workload"
+workload = "$workload"

@@ -8,6 +8,8 @@ patience = 10
 # The partition's timing and layout views; an early run may point this at a placed partition's views
 [vars]
 views = "build/rlc_chan/abstract"
+# The bench run that gives the activity for power; -D workload="test=mixed +seed=1" measures the mixed run
+workload = "test=workload"
 
 [files]
 synth = "build/rlc_top/synth/rlc_top.v"
@@ -83,4 +85,4 @@ modes = ["func"]
 reason = "each partition takes the raw resets through synchronizers of its own, which its own sign-off checks"
 
 [power]
-workload = "test=workload"
+workload = "$workload"
