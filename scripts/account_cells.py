@@ -53,8 +53,9 @@ say(f"{len(units)} units of {level} from {units_script}")
 
 # Read the synthesized netlist's instances and their cells
 say(f"reading {synthesized}")
+# Names that synthesis gives its own clock gates hold a $ without an escape
 synth_cells = {}
-for found in re.finditer(r"^\s+(\w+)\s+(\\\S+|\w+)\s+\(", open(synthesized).read(), re.M):
+for found in re.finditer(r"^\s+(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s+\(", open(synthesized).read(), re.M):
     synth_cells[found.group(2).lstrip("\\")] = found.group(1)
 if not synth_cells:
     fail(f"no instances in {synthesized}")
