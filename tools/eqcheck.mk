@@ -27,9 +27,10 @@ eqcheck-netlist-$(2):
 	@test -f $$($(1)_EQ_NETLIST) || { echo "eqcheck $(1): FAIL, no netlist $$($(1)_EQ_NETLIST)"; exit 1; }
 
 build/eq/$(1)/synth.inputs: FORCE
-	$$(call record,$$($(1)_RTL) $$(filter-out %/flow.sdc,$$($(1)_SDC_FILES)) tools/synth.tcl,$$(synthesis_command) $$(BARRED_CELLS))
+	$$(call record,$$($(1)_RTL) $$(filter-out %/flow.sdc,$$($(1)_SDC_FILES)) tools/synth.tcl,$$(synthesis_command) $$(BARRED_CELLS) gating $$($(1)_CLOCK_GATING))
 
 build/eq/$(1)/synth/$(1).v: export SYNTH_STAGES_DIR = $$(abspath build/eq/$(1)/synth/stages)
+build/eq/$(1)/synth/$(1).v: export SYNTH_CLOCK_GATING = $$($(1)_CLOCK_GATING)
 build/eq/$(1)/synth/$(1).v: build/eq/$(1)/synth.inputs
 	rm -rf build/eq/$(1)/synth/stages
 	$$(call synthesize,$(1),build/eq/$(1)/synth,$$($(1)_RTL),$$($(1)_SDC),$$($(1)_MACROS),$$($(1)_BLACKBOXES))

@@ -29,8 +29,10 @@ set_dont_use $::env(SYNTH_DONT_USE)
 # an ICGx1 draws about half a flop's clock power. Groups of 8 bits and more pay for the gate, its
 # enable logic and its branch of the clock tree; smaller ones keep their multiplexers. Without a
 # limit of 64 bits a gate, the gate's drive split the partition's 5,666 gated bits over 782 gates.
-unset_dont_use ICGx1_ASAP7_75t_L
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64
+if {$::env(SYNTH_CLOCK_GATING)} {
+  unset_dont_use ICGx1_ASAP7_75t_L
+  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64
+}
 
 # Keep every source register
 set_register_policy keep
