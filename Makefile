@@ -38,6 +38,13 @@ rlc_top_FLOW_SDC = constraints/rlc_top/flow.sdc
 rlc_chan_MACROS = fakeregfile_128x64 fakeram7_64x256
 rlc_top_MACROS = fakeregfile_128x64
 rlc_top_BLACKBOXES = rlc_chan
+
+# Clock gating in synthesis, for the partition alone
+# At the top the tree builder balanced the gated branches apart from the root, and the lane port
+# registers came up to 79 ps off the ports' mean clock arrival (limit 45 ps at SS), for about 4 mW
+# of the top's 45.5 mW in cells.
+rlc_chan_CLOCK_GATING = 1
+rlc_top_CLOCK_GATING = 0
 ABSTRACT = build/rlc_chan/abstract
 rlc_top_GDS_INPUTS = build/rlc_chan/final/rlc_chan.gds
 rlc_top_ABSTRACT = $(ABSTRACT)/rlc_chan.lef $(ABSTRACT)/rlc_chan_slow.lib $(ABSTRACT)/rlc_chan_typical.lib $(ABSTRACT)/rlc_chan_fast.lib
@@ -71,8 +78,9 @@ route-$(2): build/$(1)/route/figures.txt
 final-$(2): build/$(1)/final/$(1).def build/$(1)/final/figures.txt
 
 build/$(1)/synth.inputs: FORCE
-	$$(call record,$$($(1)_RTL) $$(filter-out %/flow.sdc,$$($(1)_SDC_FILES)) tools/synth.tcl,$$(synthesis_command) $$(BARRED_CELLS))
+	$$(call record,$$($(1)_RTL) $$(filter-out %/flow.sdc,$$($(1)_SDC_FILES)) tools/synth.tcl,$$(synthesis_command) $$(BARRED_CELLS) gating $$($(1)_CLOCK_GATING))
 
+build/$(1)/synth/$(1).v: export SYNTH_CLOCK_GATING = $$($(1)_CLOCK_GATING)
 build/$(1)/synth/$(1).v: build/$(1)/synth.inputs
 	$$(call synthesize,$(1),build/$(1)/synth,$$($(1)_RTL),$$($(1)_SDC),$$($(1)_MACROS),$$($(1)_BLACKBOXES))
 

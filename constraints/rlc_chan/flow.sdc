@@ -19,5 +19,11 @@ set phy_from_pin 1
 set scan_input_delay 300
 set scan_output_delay 300
 
+# Hold the slew at the output ports for the top
+# The top sees the slew that the partition's wire gives at each output pin, with its own load
+# behind it. An output buffer placed 144 um from its port gave 414 ps at the top's pins
+# (rs1_data[89], SS) against the limit of 320 ps, with only the partition's 5 fF load here.
+set_max_transition 200 [all_outputs]
+
 # Read the budgets of both modes
 source [file join [file dirname [info script]] common.sdc]
