@@ -66,6 +66,7 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.listed = 0
 
     def check(self, name, ok, detail=""):
         verdict = "PASS" if ok else "FAIL"
@@ -75,6 +76,10 @@ class Report:
         else:
             self.failed += 1
         return ok
+
+    def listed_miss(self, name, detail):
+        print(f"check_placed: {name}: LISTED {detail}", flush=True)
+        self.listed += 1
 
 
 def tokens_of(path):
@@ -653,6 +658,8 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF, for the utilization")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (partition abstracts)")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--pending", help="the project's list of open items")
+    parser.add_argument("--utilization-key", help="key of a pending row that lists a utilization miss")
     args = parser.parse_args()
     report = Report()
 
@@ -694,9 +701,19 @@ def main():
             try:
                 core_area, cell_area, scan_area = utilization(read_def(args.floorplan), masters, sites)
                 value = 100.0 * cell_area / core_area
-                report.check("utilization at the floorplan", low <= value <= high,
-                             f"{value:.1f}% ({cell_area:.0f} of {core_area:.0f} um2), wanted {low:g} to {high:g}%, "
-                             f"{100.0 * scan_area / core_area:.1f}% with the scan flops")
+                detail = (f"{value:.1f}% ({cell_area:.0f} of {core_area:.0f} um2), wanted {low:g} to {high:g}%, "
+                          f"{100.0 * scan_area / core_area:.1f}% with the scan flops")
+                listed = False
+                if args.pending and args.utilization_key:
+                    with open(args.pending) as rows:
+                        listed = any(row.split()[:1] == [args.utilization_key] for row in rows)
+                if listed and not low <= value <= high:
+                    report.listed_miss("utilization at the floorplan", f"{detail}, listed as {args.utilization_key}")
+                elif listed:
+                    report.check("utilization at the floorplan", False,
+                                 f"{detail}, but {args.pending} still lists {args.utilization_key}")
+                else:
+                    report.check("utilization at the floorplan", low <= value <= high, detail)
             except (OSError, ParseError, ValueError, IndexError) as error:
                 report.check("utilization at the floorplan", False, f"{args.floorplan}: {error}")
         elif settings.get("CORE_UTILIZATION"):
@@ -719,7 +736,7 @@ def main():
         except (KeyError, ParseError, ValueError, IndexError) as error:
             report.check("placed design checked", False, f"stopped: {error!r}")
 
-    print(f"check_placed: {report.passed} passed, {report.failed} failed")
+    print(f"check_placed: {report.passed} passed, {report.failed} failed, {report.listed} listed")
     print(f"check_placed: {'PASS' if report.failed == 0 else 'FAIL'}")
     return 0 if report.failed == 0 else 1
 

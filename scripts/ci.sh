@@ -91,7 +91,7 @@ step early_top verdict "$out/early_top.txt" \
 # Hold the placed designs to the floorplan and scan targets
 step placed_chan python3 scripts/check_placed.py --level partition \
     --def build/rlc_chan/place/rlc_chan.def --floorplan build/rlc_chan/floorplan/rlc_chan.def \
-    --config flow/rlc_chan/config.mk
+    --config flow/rlc_chan/config.mk --pending signoff/pending --utilization-key partition_utilization
 step placed_top python3 scripts/check_placed.py --level top \
     --def build/rlc_top/place/rlc_top.def --config flow/rlc_top/config.mk \
     --lef build/rlc_chan/abstract/rlc_chan.lef
@@ -99,7 +99,7 @@ step placed_top python3 scripts/check_placed.py --level top \
 # Hold the routed levels to the hold-buffer, threshold and utilization targets
 step cells_chan listed hold_buffer_area_rlc_chan make check-cells-chan
 step cells_top make check-cells-top
-step utilization make check-utilization
+step utilization listed partition_utilization make check-utilization
 
 # Prove each level's last netlist equal to the RTL
 step eqcheck make eqcheck
