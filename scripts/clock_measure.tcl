@@ -266,6 +266,19 @@ if {[llength $closed] > 0} {
       lappend gates $gate
     }
   }
+
+  # Free the gates above those too, where synthesis put a gate behind a gate of the RTL
+  for {set k 0} {$k < [llength $gates]} {incr k} {
+    set gate [lindex $gates $k]
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+      if {[get_property [$pin liberty_port] is_clock]} {
+        set upper [clock_gate $pin]
+        if {$upper ne "" && [get_full_name $upper] ni [lmap other $gates {get_full_name $other}]} {
+          lappend gates $upper
+        }
+      }
+    }
+  }
   foreach gate $gates {
     foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
       if {![get_property [$pin liberty_port] is_clock]} {
