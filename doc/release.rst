@@ -5,6 +5,63 @@ Each release is one commit. One ``make signoff`` rebuilds it from a clean checko
 ``make handoff`` in the same checkout writes and checks its views. The newest release comes
 first.
 
+Release 1.1, in progress
+------------------------
+
+Release 1.1 is to recover power and area while every target and sign-off result of 1.0.1 holds. Its
+release run, at commit ``2857835``, signs off the partition and leaves the block open on its
+mutant draw alone, as before, but three project checks failed, so 1.1 is not released yet and
+1.0.1 stays the released version. The run record "Release 1.1: power and area recovery" under
+runs/ gives the attempts, the run's lines and every figure before and after.
+
+What changed
+~~~~~~~~~~~~
+
+- Synthesis gates the clock of every register group of the partition that shares an enable,
+  8 to 64 bits a gate (225 gates), and the RTL gates each storage row of the two crossings,
+  which synthesis leaves ungated under the crossing's timing exception. The scan swap drives
+  every gate's test input from ``scan_en``. The top keeps the gates of the RTL only, because
+  inferred gates there put the lane port registers 79 ps off the ports' mean clock arrival.
+- After the clock tree the scan chains are ordered so that each clock gate's flops follow each
+  other, and every hold repair pads only the ends that miss the margin, with the delay cells
+  after global routing too. The partition's hold cells fell from 10,464 to 1,501.
+- The router's crosstalk cures are off. They had buffered 8,734 nets into and over the
+  partitions at the top, which no limit asks for.
+- The partition's layout constraints limit the slew at its output ports to 200 ps, because the
+  top sees that slew at its pins.
+- The account splits leakage by threshold, and both sign-off configurations measure power on any
+  bench run (``-D workload=``).
+
+Figures
+~~~~~~~
+
+============================ ===================== =====================
+figure                       1.0.1 (``2598b25``)   release run at ``2857835``
+============================ ===================== =====================
+partition power, workload    38.71 mW              27.41 mW
+block power, workload        288.25 mW             241.96 mW
+partition power, mixed run   31.57 mW              20.28 mW
+block power, mixed run       204.1 mW              158.6 mW
+placed cells, partition      107,969               81,223
+placed cells, top            72,448                65,151
+hold cells, partition        10,464 (3.86%)        1,501 (0.77%)
+setup slack, sign-off        +35.2 ps, +38.9 ps    +32.9 ps, +12.1 ps
+hold slack, sign-off, FF     +8.9 ps, +12.2 ps     +9.0 ps, +7.1 ps
+============================ ===================== =====================
+
+Open
+~~~~
+
+- The flat timing misses setup at SS by 11.4 ps at 18 endpoints from ``res1_ready`` into
+  ``u_rob1.out_data_q``, where hold repair put 120 ps of delay cells on the input.
+- The partition's floorplan utilization is 54.8% against the specification's 62%, since the die
+  stays as it was while synthesis needs less area.
+- The top has 65,151 placed cells against the 62,000 aimed at, and its partition result buses
+  1.52 buffers a bit against 1.5.
+- The clock checks of the release run stopped on nested clock gates, a limit of the project's
+  own script that ``c78d106`` mends; they were run again on the release build.
+- The block's mutant draw and the other open items of 1.0.1 stand as they were.
+
 Release 1.0.1
 -------------
 

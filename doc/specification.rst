@@ -251,6 +251,18 @@ and gate buffers are SLVT too. With RVT buffers, which the tree builder
 picked when given no list, the partition's tree took 311 to 357 ps at
 SS against its 265 ps budget.
 
+The RTL places clock gates on the reorder SRAMs, the window's entry
+groups, the result pool's entries, the shadow and intake SRAMs and each
+storage row of the two crossings. In the partition, synthesis also gates
+the clock of every register group that shares an enable, from 8 to 64
+bits a gate (225 gates over 5,666 bits). The top has no inferred gates,
+because the tree builder balanced their branches apart from the root and
+the lane port registers then lay up to 79 ps off the ports' mean
+arrival. Every gate takes ``scan_en`` on its test input. After the tree
+the scan chains are ordered again so that each gate's flip-flops follow
+each other, because a shift link between two gates' branches loses the
+common clock path and needs a hold buffer.
+
 Each ``phy_clk`` tree serves only the PHY-domain registers in the
 partition's south third. At the top each ``phy_clkN`` port gets one
 buffer in the south strip.

@@ -210,3 +210,46 @@ of them, on the result buses          6,098               6,752               6,
 of them, on the request buses         2,815               3,027               2,827
 partition cells added                 21,065              22,773              21,563
 ====================================  ==================  ==================  ==================
+
+The layouts of 2857835
+----------------------
+
+``make account`` ran on the clean build of the release run of 1.1 at ``2857835`` (record
+"Release 1.1: power and area recovery"), in about 17 minutes on a loaded machine, after the account
+learned to read the names of synthesized clock gates and to split leakage by threshold. The
+tables below are copied from its output. Its hold buffers count the HB cells as well as the
+cells named ``hold``, so they come out above the cell report's 1,501 and 609.
+
+============================================  ==============  ========  ======  =============  ========  =======
+kind                                          rlc_chan cells  area um2  added   rlc_top cells  area um2  added
+============================================  ==============  ========  ======  =============  ========  =======
+logic as synthesized                          33,305          3,863     0       21,965         2,446     0
+logic resized or moved to another threshold   5,313           548       0       7,651          876       0
+scan flops and scan-out buffers               30,135          10,984    8       14,114         5,146     4
+clock gates                                   304             80        0       10             3         0
+clock tree buffers                            2,013           415       2,013   607            107       607
+repair buffers, inverters and remapped gates  8,534           673       8,534   19,411         1,468     19,411
+hold buffers                                  1,543           132       1,543   665            47        665
+tie cells                                     76              3         76      728            32        728
+tap cells                                     3,012           88        3,012   5,685          166       5,685
+fill and decap cells                          83,299          8,945     83,299  182,455        37,706    182,455
+standard cells without tap and fill           81,223          16,697    12,174  65,151         10,124    21,415
+SRAMs                                         2               1,837     0       10             2,809     0
+partitions                                    0               0         0       4              113,931   0
+============================================  ==============  ========  ======  =============  ========  =======
+
+========  =========  ======  =======  ==========
+level     threshold  cells   leakage  % of power
+========  =========  ======  =======  ==========
+rlc_chan  SL         5,015   0.15     0.80
+rlc_chan  L          4,732   0.01     0.03
+rlc_chan  R          71,476  0.01     0.07
+rlc_chan  SRAM       2       0.26     1.40
+rlc_top   SL         4,802   0.06     0.06
+rlc_top   L          6,213   0.01     0.01
+rlc_top   R          54,136  0.01     0.01
+rlc_top   SRAM       10      1.29     1.26
+========  =========  ======  =======  ==========
+
+The partition's 304 clock gates are the 79 of its RTL and the 225 that synthesis infers. Its
+standard cells leak 0.17 mW at TT, 0.15 mW of it in SLVT cells, against 27.4 mW in all.

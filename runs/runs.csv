@@ -66,3 +66,16 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 2026-12-25_rlc_top_route_23,9ee19b6,final,31.5,0.0,12.7,not recorded,0,10783,72448
 2026-12-25_rlc_chan_release_1.0.1_2598b25,2598b25,final,27.5,0.0,10.0,not recorded,0,18793,107969
 2026-12-25_rlc_top_release_1.0.1_2598b25,2598b25,final,31.5,0.0,12.7,not recorded,0,10783,72448
+2026-12-25_rlc_chan_route_s8_1,uncommitted,final,15.2,0.0,10.5,not recorded,0,18182,96695
+2026-12-25_rlc_chan_route_s8_2,uncommitted,final,20.7,0.0,10.4,not recorded,0,17916,95093
+2026-12-25_rlc_chan_route_s8_3,uncommitted,final,29.1,0.0,10.2,not recorded,0,17061,86007
+2026-12-25_rlc_chan_route_s8_4,uncommitted,final,28.4,0.0,11.9,not recorded,0,16884,83218
+2026-12-25_rlc_chan_route_s8_5,uncommitted,final,22.6,0.0,10.2,not recorded,0,16699,81159
+2026-12-25_rlc_top_cts_s8_3,uncommitted,cts,not run,not run,not run,not run,not run,not recorded,not recorded
+2026-12-25_rlc_top_route_s8_4,uncommitted,route,-104.3,-25470.1,10.2,not recorded,213,11383,82032
+2026-12-25_rlc_top_route_s8_5,uncommitted,final,21.6,0.0,10.0,not recorded,0,9525,58604
+2026-12-25_rlc_top_route_s8_6,uncommitted,final,15.6,0.0,10.5,not recorded,0,9266,55973
+2026-12-25_rlc_top_route_s8_7,uncommitted,final,15.6,0.0,10.5,not recorded,0,9266,55973
+2026-12-25_rlc_top_route_s8_8,uncommitted,final,0.4,0.0,10.4,not recorded,0,9243,55088
+2026-12-25_rlc_chan_route_s8_6,uncommitted,final,22.1,0.0,10.2,not recorded,0,16697,81223
+2026-12-25_rlc_top_route_s8_9,2857835,final,17.0,0.0,10.1,not recorded,0,10124,65151

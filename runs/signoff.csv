@@ -1,31 +1,31 @@
 name,figure,value
 rlc_chan,bench_cycles,12266
 rlc_chan,bench_read_results_per_kcycle,1901
-rlc_chan,cell_area_um2,18793.2
+rlc_chan,cell_area_um2,16696.8
 rlc_chan,core_area_um2,27752.2
 rlc_chan,die_area_um2,28482.6
 rlc_chan,excepted_endpoints,2574
 rlc_chan,exceptions,11
-rlc_chan,hold_slack_ns,0.008948
+rlc_chan,hold_slack_ns,0.009008
 rlc_chan,max_delays_ns,1.7
 rlc_chan,period_ns,0.9
-rlc_chan,power_mw,38.7122
-rlc_chan,setup_slack_ns,0.035159
-rlc_chan,synth_cells,87002
-rlc_chan,timed_endpoints,123059
-rlc_chan,wire_length_um,777217
+rlc_chan,power_mw,27.4143
+rlc_chan,setup_slack_ns,0.032927
+rlc_chan,synth_cells,70015
+rlc_chan,timed_endpoints,123541
+rlc_chan,wire_length_um,812155
 rlc_top,bench_cycles,12266
 rlc_top,bench_read_results_per_kcycle,1901
-rlc_top,cell_area_um2,10783.5
+rlc_top,cell_area_um2,10123.9
 rlc_top,core_area_um2,174221
 rlc_top,die_area_um2,174234
 rlc_top,excepted_endpoints,20
 rlc_top,exceptions,7
-rlc_top,hold_slack_ns,0.012179
+rlc_top,hold_slack_ns,0.00706
 rlc_top,max_delays_ns,0.9
 rlc_top,period_ns,0.9
-rlc_top,power_mw,288.246
-rlc_top,setup_slack_ns,0.038866
+rlc_top,power_mw,241.96
+rlc_top,setup_slack_ns,0.012146
 rlc_top,synth_cells,44434
 rlc_top,timed_endpoints,66444
-rlc_top,wire_length_um,1.30023e+06
+rlc_top,wire_length_um,1.2887e+06
