@@ -51,3 +51,9 @@ export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/pre_final.tcl
 # Clock tree
 # The top lays its own core_clk trunk and PHY clock buffers before the tree builder runs.
 export PRE_CTS_TCL = $(HOOK_DIR)/cts_trunk.tcl
+
+# Routing
+# The repair on the routed top aims for 50 ps of setup slack. The flat timing counts the port
+# budgets from the mean clock arrival of the whole block, which at SS lies 28 ps after that of
+# the top's own registers, so the lane inputs' paths need that much more than the top alone.
+export ROUTE_SETUP_MARGIN = 50
