@@ -79,3 +79,8 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 2026-12-25_rlc_top_route_s8_8,uncommitted,final,0.4,0.0,10.4,not recorded,0,9243,55088
 2026-12-25_rlc_chan_route_s8_6,uncommitted,final,22.1,0.0,10.2,not recorded,0,16697,81223
 2026-12-25_rlc_top_route_s8_9,2857835,final,17.0,0.0,10.1,not recorded,0,10124,65151
+2026-12-25_rlc_top_route_s9_1,uncommitted,route,41.3,0.0,10.1,not recorded,0,not recorded,not recorded
+2026-12-26_rlc_top_route_s9_2,8070389,final,50.8,0.0,10.1,not recorded,0,10125,65153
+2026-12-26_rlc_top_route_s9_3,uncommitted,final,51.6,0.0,10.1,not recorded,0,10117,62643
+2026-12-26_rlc_top_route_s9_4,uncommitted,final,50.1,0.0,10.5,not recorded,0,10132,62475
+2026-12-26_rlc_top_route_s9_5,uncommitted,final,51.2,0.0,10.2,not recorded,0,10136,64723

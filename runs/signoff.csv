@@ -16,7 +16,7 @@ rlc_chan,timed_endpoints,123541
 rlc_chan,wire_length_um,812155
 rlc_top,bench_cycles,12266
 rlc_top,bench_read_results_per_kcycle,1901
-rlc_top,cell_area_um2,10123.9
+rlc_top,cell_area_um2,10125.1
 rlc_top,core_area_um2,174221
 rlc_top,die_area_um2,174234
 rlc_top,excepted_endpoints,20
@@ -24,8 +24,8 @@ rlc_top,exceptions,7
 rlc_top,hold_slack_ns,0.00706
 rlc_top,max_delays_ns,0.9
 rlc_top,period_ns,0.9
-rlc_top,power_mw,241.96
-rlc_top,setup_slack_ns,0.012146
+rlc_top,power_mw,241.964
+rlc_top,setup_slack_ns,0.043634
 rlc_top,synth_cells,44434
 rlc_top,timed_endpoints,66444
-rlc_top,wire_length_um,1.2887e+06
+rlc_top,wire_length_um,1.28874e+06
