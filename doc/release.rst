@@ -5,14 +5,20 @@ Each release is one commit. One ``make signoff`` rebuilds it from a clean checko
 ``make handoff`` in the same checkout writes and checks its views. The newest release comes
 first.
 
-Release 1.1, in progress
-------------------------
+Release 1.1
+-----------
 
-Release 1.1 is to recover power and area while every target and sign-off result of 1.0.1 holds. Its
-release run, at commit ``2857835``, signs off the partition and leaves the block open on its
-mutant draw alone, as before, but three project checks failed, so 1.1 is not released yet and
-1.0.1 stays the released version. The run record "Release 1.1: power and area recovery" under
-runs/ gives the attempts, the run's lines and every figure before and after.
+Release 1.1 of the lookup controller is commit ``8070389``. It recovers power and area from 1.0.1
+with the RTL's function unchanged. One ``make signoff`` from a clean checkout signs off the
+partition, and the block's sign-off is open on its mutant draw alone, as in 1.0.1. Of the
+project's own checks only the partition's floorplan utilization fails, because this release keeps
+the die sizes of 1.0.1 (see Open). The run record "Release 1.1: power and area recovery" under
+runs/ gives the attempts, both release runs and every figure before and after.
+
+A first release run, at commit ``2857835``, missed the flat timing by 11.4 ps at SS on the
+``res1_ready`` inputs, because the flat timing counts the lane budgets from the mean clock
+arrival of the whole block, 28 ps after that of the top's own registers. Commit ``8070389`` has
+the top's routed repair aim at 50 ps of setup.
 
 What changed
 ~~~~~~~~~~~~
@@ -29,6 +35,7 @@ What changed
   partitions at the top, which no limit asks for.
 - The partition's layout constraints limit the slew at its output ports to 200 ps, because the
   top sees that slew at its pins.
+- The top's repair on the routed layout aims at 50 ps of setup slack instead of 0.
 - The account splits leakage by threshold, and both sign-off configurations measure power on any
   bench run (``-D workload=``).
 
@@ -36,30 +43,32 @@ Figures
 ~~~~~~~
 
 ============================ ===================== =====================
-figure                       1.0.1 (``2598b25``)   release run at ``2857835``
+figure                       1.0.1 (``2598b25``)   1.1 (``8070389``)
 ============================ ===================== =====================
 partition power, workload    38.71 mW              27.41 mW
 block power, workload        288.25 mW             241.96 mW
-partition power, mixed run   31.57 mW              20.28 mW
-block power, mixed run       204.1 mW              158.6 mW
+partition power, mixed run   31.57 mW              20.28 mW (``2857835``)
+block power, mixed run       204.1 mW              158.6 mW (``2857835``)
 placed cells, partition      107,969               81,223
-placed cells, top            72,448                65,151
+placed cells, top            72,448                65,153
 hold cells, partition        10,464 (3.86%)        1,501 (0.77%)
-setup slack, sign-off        +35.2 ps, +38.9 ps    +32.9 ps, +12.1 ps
+setup slack, sign-off        +35.2 ps, +38.9 ps    +32.9 ps, +43.6 ps
 hold slack, sign-off, FF     +8.9 ps, +12.2 ps     +9.0 ps, +7.1 ps
+setup slack, flat timing     +23.1 ps              +23.0 ps
 ============================ ===================== =====================
+
+The mixed-run figures come from the build of ``2857835``, whose partition netlist and parasitics
+are the same as the release's.
 
 Open
 ~~~~
 
-- The flat timing misses setup at SS by 11.4 ps at 18 endpoints from ``res1_ready`` into
-  ``u_rob1.out_data_q``, where hold repair put 120 ps of delay cells on the input.
-- The partition's floorplan utilization is 54.8% against the specification's 62%, since the die
-  stays as it was while synthesis needs less area.
-- The top has 65,151 placed cells against the 62,000 aimed at, and its partition result buses
+- The partition's floorplan utilization is 54.8% against the specification's 62% start. The die
+  stays as it was sized at the RTL freeze while synthesis now needs less area, and the
+  specification's start and the unchanged die can't both hold.
+- The top has 65,153 placed cells against the 62,000 aimed at, and its partition result buses
   1.52 buffers a bit against 1.5.
-- The clock checks of the release run stopped on nested clock gates, a limit of the project's
-  own script that ``c78d106`` mends; they were run again on the release build.
+- The flat timing's ``core_clk`` insertion with the 5% derate is 649.8 ps against 650 ps.
 - The block's mutant draw and the other open items of 1.0.1 stand as they were.
 
 Release 1.0.1

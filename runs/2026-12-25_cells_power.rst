@@ -253,3 +253,23 @@ rlc_top   SRAM       10      1.29     1.26
 
 The partition's 304 clock gates are the 79 of its RTL and the 225 that synthesis infers. Its
 standard cells leak 0.17 mW at TT, 0.15 mW of it in SLVT cells, against 27.4 mW in all.
+
+The layouts of 8070389
+----------------------
+
+``make account`` ran again on the clean build of the release of 1.1 at ``8070389`` (record
+"Release 1.1: power and area recovery"). The partition's tables are those of ``2857835`` to the
+last digit, since its netlist and parasitics are the same. At the top, the routed repair's aim of
+50 ps changed these rows and left every other figure within its last digit:
+
+============================================  =============  ========  =======
+kind (rlc_top)                                cells          area um2  added
+============================================  =============  ========  =======
+logic as synthesized                          21,953         2,445     0
+logic resized or moved to another threshold   7,663          878       0
+repair buffers, inverters and remapped gates  19,413         1,469     19,413
+standard cells without tap and fill           65,153         10,125    21,417
+============================================  =============  ========  =======
+
+The top's SLVT cells went from 4,802 to 4,818, and its partition buses still carry 1.52 added
+cells a bit on ``rs0_data`` and ``rs1_data`` and 1.05 on ``rq_data`` (3,111 and 1,076 cells).

@@ -5,10 +5,11 @@ Release 1.0.1 (``2598b25``) was signed off at the partition and open at the bloc
 mutant miss alone. Its cell and power account put 17.4 of the partition's 38.7 mW in registers
 that were clocked in every cycle, 10,464 of its cells in hold buffers (8,918 on scan shift paths)
 and 24,926 of the block's cells in repair buffers. This record follows the changes of release 1.1
-from those figures to the release run at ``2857835``. The flow runs named below ran from
-working trees at 4 threads and stand in runs/runs.csv as ``s8_1`` to ``s8_5`` of the partition
-and ``s8_3`` to ``s8_8`` of the top. Their setup and hold figures are the flow's own final report
-(SS setup, FF hold), which has run about 7 ps below the sign-off's setup.
+from those figures to its release runs at ``2857835``, which missed the flat timing, and
+``8070389``, the release. The flow runs named below ran from working trees at 4 threads and stand
+in runs/runs.csv as ``s8_1`` to ``s8_5`` of the partition and ``s8_3`` to ``s8_8`` and ``s9_1`` to
+``s9_5`` of the top. Their setup and hold figures are the flow's own final report (SS setup, FF
+hold), which has differed from the sign-off's setup by about 7 ps.
 
 Clock gating
 ------------
@@ -91,7 +92,8 @@ order by gate (s8_6)
 as run 6, with wide spacing for long late  55,973      1.92         1.25       +15.6 / +10.5 ps
 nets (``-wide_late_nets``, s8_7)
 as run 6, with the placement's timing      55,088      1.49         1.31       +0.4 / +10.4 ps
-repairs dropped (``GPL_KEEP_OVERFLOW 0``, s8_8)
+repairs dropped (``GPL_KEEP_OVERFLOW``
+0, s8_8)
 ========================================== =========== ============ ========== =================
 
 The wide spacing changed nothing. Dropping the placement's repairs met 1.5 buffers a bit but left
@@ -127,8 +129,8 @@ cells leak 0.13 mW of 38.7, 0.11 mW of it in 4,550 SLVT cells, and the block's 0
 own cells. Moving cells with slack to a higher threshold could save at most about 0.1 mW per
 partition, so no such stage was written.
 
-Release run
------------
+Release run at 2857835
+----------------------
 
 ``make signoff``, ``make handoff`` and ``make handoff-bad-cases`` ran once from a fresh clone of
 ``2857835`` with an empty ``build/`` (116 minutes for ``make signoff``). A first run at ``33f1f8e``
@@ -152,9 +154,10 @@ of 20. Three project steps failed:
 - ``make flat-timing``: the functional mode misses setup at SS by 11.4 ps at 18 endpoints, all
   from ``res1_ready`` to ``u_rob1.out_data_q``. The input path holds two delay cells and a
   buffer from hold repair (120 ps) in front of a register whose clock arrives at 524 ps, 95 ps
-  before the ports' reference arrival of 619 ps. The block's own sign-off passed with +12.1 ps,
-  so the miss shows only with the partitions' real clock trees. It stands as ``flat_timing`` in
-  ``signoff/pending``.
+  before the ports' reference arrival of 619 ps. The block's own sign-off passed with +12.1 ps.
+  The section "Flat timing at the lane inputs" below gives the cause, which lies in the
+  reference arrival rather than in the partitions' clock trees. It stood as ``flat_timing`` in
+  ``signoff/pending`` until the run at ``8070389``.
 
 The partition's mixed run and the block's mixed run are the bench's ``test=mixed,seed=1``, timed
 by the sign-off's power check with ``-D workload=``. The block's figure counts each partition
@@ -204,6 +207,133 @@ reach 152.4 ps inside the partition. No offset is applied, and the cap left for 
 The hand-off's offset table of the release run was written from the first clock runs, whose
 shift sessions had stopped, so it is not the one of this rerun.
 
+Flat timing at the lane inputs
+------------------------------
+
+The flat timing of the run at ``2857835`` missed setup at SS by 11.4 ps at 18 endpoints, all from
+``res1_ready`` into ``u_rob1.out_data_q``, while the top's own sign-off had +12.1 ps and the flow's
+final report +17.0 ps on the same path. The three views differ in the reference of the port
+budgets. The top's constraints count them from the register whose clock arrival is nearest the
+mean of the registers that the session sees. In the flow and at the top's sign-off those are the
+top's own registers, whose mean lies at 591 ps at SS in the flow's session; in the flat timing
+they include the partitions' registers, and the mean lies at 619 ps. An input path therefore has
+28 ps less in the flat timing. The capture register's clock is the same in both (524 ps), and so
+are the path's 120 ps of delay cells and buffers from hold repair, which the input needs at FF:
+without the first delay cell its hold slack at FF would fall from +29.7 to +10.3 ps in the flow's
+view.
+
+The fix gives the top's repair on the routed layout a setup aim of 50 ps instead of 0
+(``ROUTE_SETUP_MARGIN`` in the top's flow settings, read by ``tools/route_repair.tcl``), so that
+the lane inputs' paths keep the 28 ps of the flat view and a margin over the 10 ps floor. On the
+routed top of ``2857835`` (run s9_1, aim 40 ps) the repair reached +41.3 ps by resizing 13 cells.
+The whole top flow with an aim of 50 ps (run s9_2, the release's settings) took 175 ends, resized
+65 cells (33 of them to another threshold), swapped pins on 19 and added 2 buffers:
+
+========================================== =========== ============ ============ =============
+top run                                    placed      setup, flow  setup, flat  hold at FF,
+                                           cells       (SS)         (SS)         flat
+========================================== =========== ============ ============ =============
+``2857835`` (s8_9)                         65,151      +17.0 ps     -11.4 ps     +10.1 ps
+routed aim of 50 ps (s9_2)                 65,153      +50.8 ps     +23.0 ps     +10.1 ps
+========================================== =========== ============ ============ =============
+
+The partition's route with the new script was the same as before (same netlist and SPEF, aim 0).
+
+Top cells and bus buffers, three more attempts
+----------------------------------------------
+
+The routed setup aim also reopened the attempt that had met the bus target before: dropping the
+timing-driven placement's repairs (``GPL_KEEP_OVERFLOW 0``, run s8_8) had left only 0.4 ps of
+setup, which the routed repair can now restore. A further cause of cells came out of the
+account: the tie repair gives every constant pin its own tie cell, and the ten reorder SRAMs take
+728 of them (640 on their write masks). Three runs of the top tried both, on the partition of the
+release build:
+
+========================================== =========== ======== ======== ============= ============
+top run                                    placed      ``rs`` / ``rq`` / insertion,    hold at FF,
+                                           cells       bit      bit      flat, SS      flat
+========================================== =========== ======== ======== ============= ============
+routed aim of 50 ps (s9_2, the release)    65,153      1.52     1.05     649.8 ps      +10.1 ps
+as s9_2, placement's repairs dropped       62,643      1.19     0.95     657.8 ps      +1.7 ps
+(s9_3)
+as s9_3, tie cells shared at the floorplan 62,475      1.07     1.01     643.2 ps      +10.0 ps
+and split again by placement (s9_4)
+as s9_3, tie cells shared and their nets   64,723      1.36     0.93     662.5 ps      +10.2 ps
+kept whole (s9_5)
+========================================== =========== ======== ======== ============= ============
+
+The insertion is the flat timing's ``core_clk`` insertion from the block pin with the 5% derate,
+which the specification limits to 650 ps. In s9_4 the placement's repair gave every SRAM pin its
+own tie cell again (728 at the end), so s9_4 differs from s9_3 only in the netlist that the
+placement started from. In s9_5 the shared tie nets were marked dont_touch and kept 46 tie cells,
+682 fewer, but that run's repairs added 2,225 more cells than s9_4's. Both the cell count and the
+insertion moved by several percent between placements that differ this little, and two of the
+three runs broke the insertion limit, one of them also the hold floor. None of them went into the
+release, and ``top_cells`` and ``top_bus_buffers`` stay listed with the release's figures. The
+lowest figures of these attempts were 62,475 cells and 1.07 buffers a bit, both in s9_4, whose
+tie sharing had no effect and which no setting reproduces on purpose.
+
+Release run at 8070389
+----------------------
+
+``make signoff``, ``make handoff`` and ``make handoff-bad-cases`` ran once from a fresh clone of
+``8070389`` with an empty ``build/`` (122 minutes for ``make signoff``), and ``make account`` on
+that build. The partition's netlist and parasitics are the same as in the run at ``2857835``, so
+its figures are too.
+
+::
+
+   SIGNOFF PASS rlc_chan: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN rlc_top (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   signoff: 1 steps failed
+
+   flat_timing: func slow setup: worst slack 23.0 ps, TNS 0.0 ps, 0 failing endpoints: PASS
+   flat_timing: func fast hold: worst slack 10.1 ps, TNS 0.0 ps, 0 failing endpoints: PASS
+   flat_timing: func slow with derates, core_clk insertion from the block pin: 649.8 ps at u_chan3/u_return.pool[17].stored[244]$_DFF_P_/CLK ... limit 650.0 ps: PASS
+   clock_block: block slow func core_clk skew across the block: 63.6 ps, from 525.9 ps in u_chan1 to 589.5 ps in u_chan3, without derates; limit 120: PASS
+   clock_block: block slow func core_clk base insertion: 619.0 ps through u_chan3, so the offset cap is 650 less that, 31.0 ps: figure
+   cell_report: rlc_chan: utilization 54.81% (synthesized), target 62 +- 2%: FAIL
+
+The block's sign-off gives +43.6 ps of setup at SS and +7.1 ps of hold at FF, and its mutant draw
+caught 25 of 30 again, with the same survivors (``rlc_top:mutants``). The one failed step is
+``make checks``, on the partition's floorplan utilization alone (``partition_utilization``): the
+specification starts the partition at 62%, and this release keeps the die that was sized for that
+at the RTL freeze. Every other project check passed: the clock checks (partition skew 47.1 ps,
+top 28.9 ps, block 63.6 ps), the flat timing in both modes, the scan simulation of both levels,
+eqcheck (EQUIVALENT in 86 and 11 s), the four-state bench and the bump sources. The hand-off
+wrote its views and every bad case failed as it must.
+
+The flat timing's ``core_clk`` insertion with the derate is 649.8 ps, 0.2 ps inside the
+specification's 650 ps, as in the run at ``2857835``. The placements of runs s9_3 to s9_5 moved it
+by up to 13 ps, so any change that moves the top's placement must be checked against this limit
+first.
+
+The mixed run was not measured again. The partition is the same as in the run at ``2857835``,
+and the top differs only in what the routed repair changed: 65 cells resized, 2 buffers added and pins swapped on 19.
+
+========================================= ====================== ====================== ======================
+figure                                    release 1.0.1          run at 2857835         release run at 8070389
+                                          (``2598b25``)
+========================================= ====================== ====================== ======================
+partition power, workload                 38.71 mW               27.41 mW               27.41 mW
+partition power, mixed run                31.57 mW               20.28 mW               not run
+block power, workload                     288.25 mW              241.96 mW              241.96 mW
+block power, mixed run                    204.1 mW               158.6 mW               not run
+partition placed cells                    107,969                81,223                 81,223
+partition hold cells, share of area       10,464, 3.86%          1,501, 0.77%           1,501, 0.77%
+top placed cells                          72,448                 65,151                 65,153
+top hold cells, share of area             3,068, 1.53%           609, 0.43%             609, 0.43%
+partition bus buffers a bit, rs and rq    2.91, 2.29             1.52, 1.05             1.52, 1.05
+setup slack at SS, sign-off               +35.2 ps, +38.9 ps     +32.9 ps, +12.1 ps     +32.9 ps, +43.6 ps
+hold slack at FF, sign-off                +8.9 ps, +12.2 ps      +9.0 ps, +7.1 ps       +9.0 ps, +7.1 ps
+flat timing, setup at SS and hold at FF   +23.1 ps, +10.0 ps     -11.4 ps, +10.1 ps     +23.0 ps, +10.1 ps
+SLVT share                                4.2%, 12.9%            6.2%, 7.4%             6.2%, 7.4%
+static IR drop, summed                    VDD 1.74%, VSS 1.84%   VDD 1.61%, VSS 1.78%   VDD 1.61%, VSS 1.78%
+core_clk insertion through the partitions 564 to 582 ps          602 to 619 ps          602 to 619 ps
+mutants, main draw                        27 and 25 of 30        27 and 25 of 30        27 and 25 of 30
+die areas                                 28,483, 174,234 um2    28,483, 174,234 um2    28,483, 174,234 um2
+========================================= ====================== ====================== ======================
+
 What was not checked
 --------------------
 
@@ -211,3 +341,9 @@ The flow runs between the release of 1.0.1 and this one were judged by the flow'
 and the account's cell script; only the partition's run 5 and the block's run 6 also went through
 the sign-off's power check. The bus figures count the added cells on the nets between the
 partitions' pins and the band, as the account does.
+
+The top runs s9_1 to s9_5 were judged by the flow's reports, the flat timing (s9_2 to s9_5) and
+the account's cell script. The sign-off's slack, clocks and electrical checks ran on s9_2 (setup
++43.6 ps, hold +7.1 ps) and s9_4 (+48.0 ps, +9.6 ps), and passed on both. The tie sharing of
+s9_4 and s9_5 is not in the repository, since neither run went into the release. The mixed run
+was not measured on the release build.
