@@ -9,6 +9,7 @@ module rlc_bank_select
   input  logic                     hold,
   input  logic [3:0]               row_cycle,
   input  logic [15:0]              refresh_interval,
+  input  logic                     phy_cycle_toggle,
   input  logic                     timing_write,
   input  logic                     read_valid,
   input  logic                     read_lane,
@@ -42,8 +43,8 @@ module rlc_bank_select
   logic [5:0]           elapsed [BANKS];
   logic [BANKS-1:0]     bank_free;
   logic [BANKS-1:0]     claimed;
-  logic [11:0]          phase;
-  logic [11:0]          phase_sum;
+  logic                 cycle_synced;
+  logic                 cycle_seen;
   logic                 phy_tick;
   logic [15:0]          refresh_count;
   logic [1:0]           refresh_pending;
@@ -93,21 +94,21 @@ module rlc_bank_select
     endcase
   end
 
-  // Count phy cycles from the nominal periods of 900 and 1,876 ps.
-  assign phase_sum = phase + 12'd900;
+  // Count phy_clk cycles from the sequencer's toggle
+  // The toggle holds each value for a whole phy_clk cycle, longer than a core cycle, so every
+  // change passes the synchronizer and each one is one phy_clk cycle. The count stops while the
+  // channel is in reset, where the sequencer holds the toggle at zero.
+  rlc_sync #(.WIDTH(1), .STAGES(2)) u_cycle_sync (
+    .clk (clk),
+    .d   (phy_cycle_toggle),
+    .q   (cycle_synced)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      phase <= '0;
-      phy_tick <= 1'b0;
-    end else if (phase_sum >= 12'd1876) begin
-      phase <= phase_sum - 12'd1876;
-      phy_tick <= 1'b1;
-    end else begin
-      phase <= phase_sum;
-      phy_tick <= 1'b0;
-    end
+    cycle_seen <= cycle_synced;
   end
+
+  assign phy_tick = !chan_rst && cycle_synced != cycle_seen;
 
   // schedule refresh
   always_ff @(posedge clk) begin

@@ -130,6 +130,7 @@ module rlc_chan
   logic [CMD_WORD_BITS-1:0] cmd_word;
   logic                     cmd_ready;
   logic                     phy_cmd_valid;
+  logic                     phy_cycle_toggle;
   logic [CMD_WORD_BITS-1:0] phy_cmd_word;
   logic                     phy_cmd_ready;
   logic                     phy_ret_valid;
@@ -303,6 +304,7 @@ module rlc_chan
     .hold             (retiring),
     .row_cycle        (row_cycle),
     .refresh_interval (refresh_interval),
+    .phy_cycle_toggle (phy_cycle_toggle),
     .timing_write     (timing_write),
     .read_valid       (read_valid),
     .read_lane        (read_lane),
@@ -344,6 +346,7 @@ module rlc_chan
   rlc_phy_seq u_phy_seq (
     .phy_clk          (phy_clk),
     .phy_rst          (chan_phy_rst),
+    .cycle_toggle     (phy_cycle_toggle),
     .cmd_valid        (phy_cmd_valid),
     .cmd_word         (phy_cmd_word),
     .cmd_ready        (phy_cmd_ready),

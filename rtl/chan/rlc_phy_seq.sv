@@ -4,6 +4,7 @@ module rlc_phy_seq
 (
   input  logic                     phy_clk,
   input  logic                     phy_rst,
+  output logic                     cycle_toggle,
   input  logic                     cmd_valid,
   input  logic [CMD_WORD_BITS-1:0] cmd_word,
   output logic                     cmd_ready,
@@ -84,6 +85,15 @@ module rlc_phy_seq
       end else if (bank_age[b] != 4'd15) begin
         bank_age[b] <= bank_age[b] + 4'd1;
       end
+    end
+  end
+
+  // toggle once a cycle for the refresh count
+  always_ff @(posedge phy_clk) begin
+    if (phy_rst) begin
+      cycle_toggle <= 1'b0;
+    end else begin
+      cycle_toggle <= !cycle_toggle;
     end
   end
 
