@@ -550,7 +550,8 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 foreach cell $srams {
   foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin direction] eq "input" && [llength [get_property $pin clocks]] > 0} {
+    set port [$pin liberty_port]
+    if {[get_property $pin direction] eq "input" && $port ne "NULL" && [get_property $port is_register_clock]} {
       dict set sinks [get_full_name $pin] [list $pin sram]
     }
   }
@@ -558,6 +559,22 @@ foreach cell $srams {
 if {[dict size $sinks] == 0} {
   stop "no register clock pins"
 }
+
+# Judge the clock pins that no rising clock edge reaches
+# A case value that holds a clock gate's test or enable pin at 1 disables the gate's arc for the
+# rising clock, and the timer then checks nothing at the registers behind the gate.
+set unclocked {}
+dict for {name entry} $sinks {
+  set value [get_property [lindex $entry 0] arrival_max_rise]
+  if {$value eq "" || [string match -nocase "*inf*" $value]} {
+    lappend unclocked $name
+  }
+}
+set text "[llength $unclocked] of [dict size $sinks] register and SRAM clock pins without a rising clock arrival"
+if {[llength $unclocked] > 0} {
+  append text ", such as [lindex $unclocked 0]"
+}
+judge [expr {[llength $unclocked] == 0}] $text
 
 # Measure the clock insertion and the skew
 # Each sink takes the rise at its pin, which the clock's rising edge gives where the tree does

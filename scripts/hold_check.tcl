@@ -109,6 +109,49 @@ if {[llength $clocks] == 0} {
   stop "the constraints create no clock"
 }
 
+# Find the register clock pins that no rising clock edge reaches
+# A case value that holds a clock gate's test or enable pin at 1 disables the gate's arc for the
+# rising clock, and the timer then checks nothing at the registers behind the gate. Every clock
+# pin of a register, an SRAM or a partition view must have a rising arrival in every mode.
+set clock_ports [dict create]
+set clock_pins {}
+foreach cell [get_cells -hierarchical *] {
+  set library_cell [$cell liberty_cell]
+  if {$library_cell eq "NULL" || $library_cell eq ""} {
+    continue
+  }
+  set reference [get_property $cell ref_name]
+  if {![dict exists $clock_ports $reference]} {
+    set names {}
+    foreach port [get_lib_pins -quiet */$reference/*] {
+      if {[get_property $port is_register_clock]} {
+        lappend names [get_name $port]
+      }
+    }
+    dict set clock_ports $reference [lsort -unique $names]
+  }
+  foreach name [dict get $clock_ports $reference] {
+    lappend clock_pins [get_pins [get_full_name $cell]/$name]
+  }
+}
+set unclocked {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || [string match -nocase "*inf*" $arrival]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set text "$level $mode: [llength $unclocked] of [llength $clock_pins] register clock pins without a rising clock arrival"
+if {[llength $clock_pins] == 0} {
+  say "$text: no register found: FAIL"
+  incr failures
+} elseif {[llength $unclocked] > 0} {
+  say "$text, such as [lindex $unclocked 0]: FAIL"
+  incr failures
+} else {
+  say "$text: PASS"
+}
+
 # Find the worst path to each clock
 proc worst {delay corner clock} {
   set slack ""

@@ -93,5 +93,13 @@ last=${block_instances##* }
 FLAT_CHAN_INSTANCES=${block_instances% *} run_case block_without_$last 1 \
     "loaded nets have no parasitics, such as $last/" "flat_timing: FAIL"
 
+# Time the block's shift mode with scan_en held at 1 on the port, which closes every clock gate's
+# arc for the rising clock
+mkdir -p "$out/gates_held"
+cp constraints/rlc_top/common.sdc "$out/gates_held/common.sdc"
+{ cat constraints/rlc_top/shift.sdc; echo "set_case_analysis 1 [get_ports scan_en]"; } > "$out/gates_held/shift.sdc"
+FLAT_SDC_DIR=$out/gates_held FLAT_MODES=shift FLAT_CORNERS=slow run_case block_gates_held 1 \
+    "register and SRAM clock pins without a rising clock arrival, such as" "flat_timing: FAIL"
+
 echo "flat_cases: $passed passed, $failed failed"
 test "$failed" -eq 0
