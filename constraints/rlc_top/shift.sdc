@@ -7,8 +7,11 @@ create_clock -name phy_clk1 -period 10000 [get_ports phy_clk1]
 create_clock -name phy_clk2 -period 10000 [get_ports phy_clk2]
 create_clock -name phy_clk3 -period 10000 [get_ports phy_clk3]
 
-# Hold scan_en at 1, since this mode only shifts the chains
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan flops' SE pins at 1, since this mode only shifts the chains
+# The case value stays off the scan_en port and so off the clock gates' test pins, because a
+# constant 1 on a gate's test pin disables the gate's arc for the rising clock, and every register
+# behind the gate would go untimed. The gates then pass the clock whatever their enable.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 # Hold test_mode at 1, so that the reset pins reach the logic past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 

@@ -232,7 +232,8 @@ emit ""
 
 # Held pins
 if {$mode eq "shift"} {
-  emit "# Hold scan_en, test_mode and the raw resets at 1, since this mode only shifts the chains"
+  emit "# Hold the scan flops' SE pins, test_mode and the raw resets at 1, since this mode only shifts the chains" \
+    "# The clock gates' test pins stay free, because a constant 1 there disables the gate's arc for the rising clock."
 } else {
   emit "# Hold scan_en and test_mode at 0, since the functional mode never shifts the chains"
 }
