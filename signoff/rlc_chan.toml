@@ -69,6 +69,11 @@ from = ["u_cmd_crossing.write_gray", "u_cmd_crossing.read_gray", "u_ret_crossing
 reason = "Gray-coded FIFO pointers, each taken through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_phy_seq.cycle_toggle"]
+reason = "the phy_clk cycle toggle of the refresh count, taken through a two-stage synchronizer. Each value lasts a phy_clk cycle, longer than a core cycle, so every change is seen."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cmd_crossing.storage_row[*].word", "u_ret_crossing.storage_row[*].word"]
 reason = "FIFO words, loaded on the reading side only after the write pointer has passed its synchronizer"
@@ -76,6 +81,7 @@ reason = "FIFO words, loaded on the reading side only after the write pointer ha
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "phy_rst_n"]
+to = ["u_core_reset_sync.*", "u_chan_core_reset_sync.*", "u_chan_phy_reset_sync.*"]
 modes = ["func"]
 reason = "the raw resets reach only u_core_reset_sync, u_chan_core_reset_sync and u_chan_phy_reset_sync"
 
