@@ -164,18 +164,20 @@ A lookup accepted right after an update of the same index on the same
 lane, before the update's 16 writes can have left (they take at least
 33 cycles), is such a hit.
 
-When no older lookup of its lane is outstanding and ``resL_ready`` is
-high, a shadow hit's result is valid on ``resL_`` at most 12 cycles
-after the cycle in which its header was accepted. This holds whatever
-the other lane is doing and with update walks in progress. The time for
-which the lane holds ``ready`` low behind an update or a register
-packet comes before the accept and does not count.
+The latency is counted in rising edges of ``core_clk``. When no older
+lookup of its lane is outstanding and ``resL_ready`` is high, a shadow
+hit's result is transferred at the latest at the twelfth edge after the
+one that transferred the header. This holds whatever the other lane
+is doing and with update walks in progress. The time for which the lane
+holds ``ready`` low behind an update or a register packet comes before
+the accept and does not count.
 
-Without other traffic a shadow hit takes exactly 9 cycles. In a block
-with no other packet in flight and ``resL_ready`` high, a lookup of X that the lane
-accepts in the first cycle in which it takes a flit after an update of
-X is a shadow hit, and its result is valid on ``resL_`` exactly 9
-cycles after the cycle in which its header was accepted.
+In a block with no other packet in flight, a lookup of X that the lane
+accepts at the first edge at which it takes a flit after an update of X
+is a shadow hit. With ``resL_ready`` high, its result is transferred at
+the ninth edge after the one that transferred the header.
+
+A lookup that misses the shadow has no latency bound.
 
 Throughput
 ----------

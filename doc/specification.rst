@@ -127,23 +127,26 @@ Shadow-hit latency
 
 A lookup that hits the shadow must return within 12 cycles of its
 accept when no older lookup of its lane is outstanding. The path takes
-9 cycles.
+9 cycles. The table numbers the rising edges of ``core_clk`` from the
+one that transferred the header, and gives the register that each edge
+loads.
 
 ====== ===============================================================
-cycle  stage
+edge   stage
 ====== ===============================================================
-0      request accepted at the lane input register
-1      decode, reorder slot, steering
-2      ``rq_`` register at the top
-3      partition intake register
-4      shadow tag match by index
-5      shadow read address
-6      shadow read data registered
-7      bypass result into the ``rs0_`` or ``rs1_`` register
-8      result stage of the top, beside the partition for the near lane
+0      header transferred into the lane input register
+1      ``rq_`` register at the top, after decode, reorder slot and
+       steering
+2      partition intake register, the transfer on ``rq_``
+3      shadow tag match by index
+4      shadow read address
+5      shadow memory read
+6      bypass result into the ``rs0_`` or ``rs1_`` register
+7      result stage of the top, beside the partition for the near lane
        and near the middle of the band for the far lane
-9      result valid at the lane output register, through the crossbar
-       and the reorder head bypass
+8      lane output register, through the crossbar and the reorder head
+       bypass
+9      result transferred on ``resL_``
 ====== ===============================================================
 
 The result stage lets the far lane's results cross the band in a cycle
