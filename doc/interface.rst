@@ -203,8 +203,9 @@ address  name               access reset         content
 0x02     BAD_REQUESTS       RO     0             count of bad requests, saturating at 2^32-1
 0x80+    TIMING             RW     0x0000_0005   [3:0] row cycle in phy_clk cycles, 3 to 15;
 0x10*c                                           a value under 3 is taken as 3
-0x81+    REFRESH            RW     0x0000_0100   [15:0] phy_clk cycles between refresh commands;
-0x10*c                                           0 stops refresh
+0x81+    REFRESH            RW     0x0000_0100   [15:0] phy_clk cycles between refresh commands,
+0x10*c                                           0, or 64 to 65,535; smaller values are not
+                                                 supported; 0 stops refresh
 0x82+    ECC_CORRECTED      RO     0             lookups returned with status corrected,
 0x10*c                                           saturating
 0x83+    ECC_UNCORRECTABLE  RO     0             lookups returned with status uncorrectable,
@@ -236,8 +237,17 @@ bits.
   ``phy_clkN`` cycles apart, counted between the cycles of the commands.
   This holds across a TIMING write and across resets.
 * When REFRESH is not zero, the block sends one refresh every REFRESH
-  cycles, to banks 0 to 15 in turn, each bank's refresh at most 32 cycles
-  late. The refresh interval of a bank is then 16 times REFRESH.
+  cycles of the channel's own ``phy_clkN``, to banks 0 to 15 in turn,
+  each bank's refresh at most 32 cycles late. The refresh interval of a
+  bank is then 16 times REFRESH. A REFRESH write acts when it reaches
+  the channel. Refreshes already owed are still sent, and the next one
+  comes at most the new REFRESH cycles later. No refresh is sent during
+  a reset, and the refresh count stops while either reset of the channel
+  is asserted and goes on after it. After a PHY reset the owed
+  refreshes, at most three, are sent first, and a refresh that was in
+  the command crossing when the reset came is lost, so its bank waits
+  for its next turn. A core reset starts refresh again at bank 0. The
+  32-cycle bound applies again once the owed refreshes have been sent.
 * An update writes its entry to banks 0 to 15 in this order.
 
 The 288 bits are four (72,64) SEC-DED words. Word k (0 to 3) is
