@@ -80,7 +80,8 @@ update.
 
 After the last flit of an update, or of a configuration packet for a
 channel register, the lane holds ``ready`` low until that packet has
-left for its channel, which takes at least two cycles. Lookups, bad
+left for its channel, so the lane takes its next flit at the second
+rising edge after the last flit at the earliest. Lookups, bad
 requests and packets for the top's registers are taken without this
 wait. So no update or register packet of a lane stands ahead of a
 lookup that the lane has accepted.
@@ -99,7 +100,7 @@ packet         result
 ============== ============================================================
 lookup         the 256-bit entry, status as below
 update         data zero, status zero
-config write   data zero, status zero, or bad request for an unmapped address
+config write   data zero, status zero or bad request
 config read    data[31:0] the register value, the rest zero
 bad request    data zero, status bad request
 ============== ============================================================
@@ -108,12 +109,17 @@ bad request    data zero, status bad request
 bit    status           meaning
 ====== ================ ========================================================
 0      corrected        a single-bit error was corrected in one or more of the
-                        four words of the entry; the data is correct
+                        four words of the entry; the corrected words are correct
 1      uncorrectable    a word had two or more errors; its data is returned as
                         read, uncorrected
 2      channel reset    the read was lost to a reset of its channel; data zero
-3      bad request      bad opcode or unmapped register address; data zero
+3      bad request      bad opcode, unmapped register address, or write of a
+                        read-only register; data zero
 ====== ================ ========================================================
+
+Bits 0 and 1 are both set when one word was corrected and another had
+two or more errors; the lookup then counts in ECC_CORRECTED and in
+ECC_UNCORRECTABLE.
 
 Every packet returns exactly one result on its own lane, in the order in
 which the lane accepted the headers. The tag comes back unchanged and is
@@ -124,12 +130,17 @@ or register, which is before their effect is visible.
 Entry content and ordering
 --------------------------
 
-Each index holds a sequence of versions: the content after reset is
-all zeros, and every update adds one version. Updates of one index take
-effect in the order in which the channel's intake accepts them. For two
-updates of one lane, that is the lane's order. For updates of different
-lanes to one index that are in flight together, the order is free, and
-every later lookup of either lane agrees on the one that was taken last.
+Each index holds a sequence of versions. The first is the entry as the
+DRAM holds it (all zeros for a DRAM that starts at zero), and after a
+core reset an entry whose banks differ returns any bank's data until it
+is written again. Every update adds one version. Updates of one index
+take effect in the order in which the channel's intake accepts them. For
+two updates of one lane, that is the lane's order. An update of X is in
+flight until its lane raises ``ready`` again after its last flit. A
+lookup of X accepted after that, on either lane, returns that update or
+a newer version. For updates of different lanes to one index that are in
+flight together, the order is free, and every later lookup of either
+lane agrees on the one that was taken last.
 
 A lookup of index X returns one version of X whole, never a mix of two.
 The version obeys every rule below.
@@ -193,19 +204,24 @@ Registers
 The register address is the header's bits [39:32]. The top's registers
 are at 0x00 to 0x0F. Channel c's are at ``0x80 + 0x10*c + r``, with r
 from 0 to 15. A read or write of any other address, and a write of a
-read-only register, returns bad request and changes nothing.
+read-only register, returns bad request and changes nothing but
+BAD_REQUESTS.
 
 ======== ================== ====== ============= ===============================================
 address  name               access reset         content
 ======== ================== ====== ============= ===============================================
 0x00     ID                 RO     0x524C_4301   block identifier
 0x01     SCRATCH            RW     0             free for software
-0x02     BAD_REQUESTS       RO     0             count of bad requests, saturating at 2^32-1
+0x02     BAD_REQUESTS       RO     0             count of packets returned with status bad
+                                                 request, saturating at 2^32-1
 0x80+    TIMING             RW     0x0000_0005   [3:0] row cycle in phy_clk cycles, 3 to 15;
-0x10*c                                           a value under 3 is taken as 3
+0x10*c                                           a value under 3 is taken as 3; a read returns
+                                                 the value written; bits above the field are
+                                                 ignored and read as zero
 0x81+    REFRESH            RW     0x0000_0100   [15:0] phy_clk cycles between refresh commands,
 0x10*c                                           0, or 64 to 65,535; smaller values are not
-                                                 supported; 0 stops refresh
+                                                 supported; 0 stops refresh; bits above the
+                                                 field are ignored and read as zero
 0x82+    ECC_CORRECTED      RO     0             lookups returned with status corrected,
 0x10*c                                           saturating
 0x83+    ECC_UNCORRECTABLE  RO     0             lookups returned with status uncorrectable,
@@ -213,10 +229,14 @@ address  name               access reset         content
 ======== ================== ====== ============= ===============================================
 
 A configuration packet takes effect in its lane's order relative to the
-other packets of that lane for the same channel. A write of TIMING under
-traffic applies to every DRAM command issued after the write reached the
-channel, and never to an earlier one. A read returns the value at the
-time the read reached its register, so it may or may not include the
+other packets of that lane for the same channel. A channel register
+write reaches its channel within 24 ``phy_clkN`` cycles after its lane
+raises ``ready`` again after it, or after a reset of the channel ends. A
+write of TIMING under traffic applies to every DRAM command issued after
+the write reached the channel, and never to an earlier one. A write of a
+top register and a bad request act before their result is transferred.
+A packet is in flight until it has acted. A read returns the value at
+the time the read reached its register, so it may or may not include the
 effect of packets of the other lane in flight together.
 
 Channel port (dfiN\_)
@@ -286,23 +306,29 @@ core_rst_n                Clears the whole block, both sides of every channel's 
                           reset values.
 phy_rst_nN                Clears channel N's PHY sequencer and both sides of its two crossings.
                           No DRAM command is sent and read data is discarded during the reset.
-                          Every read that was sent to the DRAM and had not returned retires
-                          with status channel reset. Every update whose last write had not left
-                          is written again to all 16 banks, from bank 0, after the reset. So
-                          can be an update whose last write left in the last ``phy_clkN`` cycle
-                          before the reset, since its completion is lost with the crossings,
-                          and it holds its shadow credit until the new walk ends. The channel's
-                          registers are sent to the PHY side again before any DRAM command. The
-                          request and result lanes keep running, and packets for channel N are
-                          queued and served after the reset. Other channels are not affected.
-                          No entry is lost or left mixed.
+                          A lookup accepted after ``phy_rst_nN`` falls returns data. One
+                          accepted before may return data or retire with status channel reset,
+                          and retires if its read was sent and its data had not returned when
+                          the pin fell. Every update whose last write had not left is written
+                          again to all 16 banks, from bank 0, after the reset. So can be an
+                          update whose last write left in the last two ``phy_clkN`` cycles
+                          before ``phy_rst_nN`` fell, since its completion is lost with the
+                          crossings, and it holds its shadow credit until the new walk ends.
+                          The channel's registers are sent to the PHY side again before any
+                          DRAM command. The request and result lanes keep running, and packets
+                          for channel N are queued and served after the reset. Other channels
+                          are not affected. No entry is lost or left mixed.
 ========================= =====================================================================
 
-When resets overlap, the effects add. A port accepts no transfer while
-the logic behind it is in reset: the request lanes during a core reset,
-and ``dfiN_rddata`` during either reset that covers channel N. The first
-flit that you offer in the cycle after ``core_rst_n`` rises may wait
-some cycles for ``ready``, and it is then accepted normally.
+When resets overlap, the effects add. A reset takes hold at a port at
+the third rising edge of the port's clock after its pin falls, or the
+fourth when the fall meets an edge, and from the next edge on the rules
+of the reset apply. Transfers up to then still happen, and packets
+accepted then are lost with the others. A port accepts no transfer
+while the logic behind it is in reset: the request lanes during a core
+reset, and ``dfiN_rddata`` during either reset that covers channel N.
+The first flit that you offer in the cycle after ``core_rst_n`` rises
+is accepted by the fifth rising edge of ``core_clk`` after the rise.
 
 Updates for a channel wait in its write shadow until their walks end,
 and no walk ends during a PHY reset of the channel. Each lane holds 32
@@ -333,7 +359,8 @@ rq_op          in    2      0 lookup, 1 update, 2 configuration write, 3 configu
 rq_tag         in    16     tag
 rq_slot        in    7      reorder slot of the packet in its lane
 rq_index       in    18     entry address, index[19:2]
-rq_reg         in    4      channel register number
+rq_reg         in    4      channel register number, 0 to 3, and 0 or 1 for a write; other
+                            numbers are not allowed
 rq_data        in    256    update entry, or write data in [31:0]
 rs0_valid      out   1      lane 0 result valid
 rs0_ready      in    1      lane 0 result taken
@@ -356,6 +383,11 @@ and configuration reads only, on ``rs0_`` or ``rs1_`` by lane, with the
 same handshake as the result lanes. The results of one lane leave in any
 order, and the top restores the lane's order by slot.
 
+The rules of Entry content and ordering hold at ``rlc_chan`` with the
+transfer on ``rq_`` as the acceptance and the transfer on ``rsL_`` as
+the result. Versions follow the intake order, and rule 4 holds in the
+intake order of each lane's lookups.
+
 When packets of both lanes wait for one ``rq_`` port, the top offers
 the lanes in turn, so that one lane's backlog delays a packet of the
 other lane by at most one cycle. In a cycle in which both bits of
@@ -364,7 +396,10 @@ pause delays only that packet and passes the port to neither lane.
 
 The partition may hold both bits of ``rq_ready`` low for one cycle so
 that a waiting walk read can use the shadow memory. It does so at most
-once for each update walk.
+once for each update walk. Outside a reset, and besides the walk pause,
+bit L of ``rq_ready`` is low only while lane L's queue region of 64 is
+full or its bypass queue of four (shadow hits, configuration reads, and
+lookups not yet matched against the shadow tags) is full.
 
 The top holds 32 shadow credits for each lane and channel. It sends an
 update only with a credit of its lane, and each ``rsL_credit`` pulse
@@ -372,3 +407,8 @@ returns one. A partition therefore never lacks a shadow entry for an
 update that it is offered. A request lane does not accept the last flit
 of an update while the update's channel has no credit for the lane, so
 no lookup is accepted behind an update that would have to wait.
+
+The partition's function needs only the credit rule. The order of the
+lanes, the slots and the packet offered while both bits of ``rq_ready``
+are low are free; the top's turns and its keeping of the packet serve
+the shadow-hit bound.
