@@ -212,9 +212,13 @@ other ``dfiN_*``                           out     660 ps     660 ps    ``phy_cl
                                                                         clock
 ========================================== ======= ========== ========= ==============================
 
-In the functional mode ``scan_en`` and ``test_mode`` are held at 0, and
-in the shift mode both are held at 1. The shift mode runs every clock
-at 10 ns. The raw reset pins have a 900 ps bound to the block's
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0. In
+the shift mode ``test_mode`` and the SE pin of every scan flip-flop are
+held at 1, and ``scan_en`` itself stays free, because a constant 1 on a
+clock gate's test pin disables the gate's arc for the rising clock in
+the timer and would leave every register behind the gate untimed. Your
+shift constraints must do the same. The shift mode runs every clock at
+10 ns. The raw reset pins have a 900 ps bound to the block's
 synchronizers in the functional mode and no hold check, because they
 change at any time. The shift mode holds them high.
 
