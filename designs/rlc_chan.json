@@ -54,7 +54,7 @@
       "+test=shadow +seed=33 +seeds=8",
       "+test=stall +seed=4",
       "+test=ecc +seed=5",
-      "+test=timing +seed=6",
+      "+test=timing +seed=6 +phy_ps=1874,1878,1876,1876",
       "+test=config +seed=7",
       "+test=core_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=phy_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",

@@ -7,7 +7,9 @@ holds one instance of the block, four RLDRAM models and a reference model,
 and it chooses its test with ``+test=NAME`` and its random seed with
 ``+seed=N``. The core clock period comes from ``+period_ns`` and defaults to
 0.9 ns. The four PHY clocks run at 1,876 ps with different phases that are
-not aligned to the core clock.
+not aligned to the core clock. ``+phy_ps=P0,P1,P2,P3`` sets the period of
+each PHY clock in picoseconds. Every wait that the bench counts in PHY
+cycles uses the period of its own channel.
 
 Structure
 ---------
@@ -68,7 +70,8 @@ Each channel model stores every bank sparsely, starts at zero, and returns
 read data after its read latency in command order. The latency is a
 parameter with a default of 12 cycles. The tests other than the workload
 set it from 4 to 24 for each channel while no read is pending. The model
-reports these faults at the pins.
+counts every time in cycles of its own ``phy_clkN`` and samples the pins
+again at 80% of the measured period. It reports these faults at the pins.
 
 ================================ ============================================================
 check                            condition
@@ -91,7 +94,8 @@ The bench gives the model the row cycle and refresh interval in force. After
 a TIMING or REFRESH write, it keeps the lower row cycle and turns the refresh
 check off until a later configuration read of the same channel on the same
 lane has returned, plus 30 PHY cycles, so the write has certainly reached the
-channel. The refresh check then restarts from the next refresh. Resets turn
+channel. The refresh check then restarts from the next refresh, and the
+schedule of every later refresh is counted from that one. Resets turn
 the refresh check off until 60 PHY cycles after they end.
 
 Runs
@@ -133,9 +137,10 @@ plus arguments                                                            what t
                                                                           preload and after an update walk; then, in every channel, each
                                                                           of the 288 bits alone and each data bit with each check bit of
                                                                           its word; status, data and both counters
-``+test=timing +seed=6``                                                  TIMING raised and lowered under traffic, including a value under 3,
+``+test=timing +seed=6 +phy_ps=1874,1878,1876,1876``                      TIMING raised and lowered under traffic, including a value under 3,
                                                                           and REFRESH changed and stopped, and set to 2 and 3 cycles, with
-                                                                          read latencies 4 to 22
+                                                                          read latencies 4 to 22, then the refresh phase (below) with
+                                                                          channels 0 and 1 off the nominal PHY period
 ``+test=config +seed=7``                                                  every register address read after reset, written and read back,
                                                                           every bad opcode, BAD_REQUESTS, SCRATCH written from both lanes
 ``+test=core_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8``    core reset alone, with results held, with every PHY reset, and
@@ -148,6 +153,37 @@ plus arguments                                                            what t
                                                                           and core resets over 6
 ``+test=mixed +seed=12 +verilator+rand+reset+2 +verilator+seed+12``       the mixed run again with other packets, from a random state
 ========================================================================= =============================================================
+
+Refresh phase
+-------------
+
+The block must count the refresh interval in cycles of each channel's own
+``phy_clkN``. The five clocks are asynchronous, so a schedule paced from
+``core_clk`` at the nominal ratio drifts on a PHY clock that is off its
+nominal period. At 1,874 or 1,878 ps it drifts by 0.27 cycles a refresh at
+REFRESH 256 and passes 32 cycles after about 30,000 PHY cycles.
+
+The timing run ends with a phase in which the bench lets every update walk
+end, writes TIMING and REFRESH of every channel, and waits until the refresh
+checks of all four channels have restarted. It then runs every PHY clock for
+35,000 cycles with no traffic, prints the worst lateness and earliness of
+each channel's refreshes against the model's schedule, and fails a channel
+whose check covered fewer refreshes than the phase holds, less two. These
+plus arguments change the phase.
+
+========================== ============================================================
+plus argument              effect
+========================== ============================================================
+``+refresh_phase=N``       length in PHY cycles, 35,000 by default
+``+refresh_value=N``       REFRESH during the phase, 256 by default
+``+row_cycle=N``           TIMING during the phase, 5 by default
+``+refresh_traffic=idle``  no traffic, the default
+``+refresh_traffic=full``  random lookups and updates, half of each, on both lanes at
+                           the full rate and to every channel
+``+refresh_traffic=burst`` 32 updates of distinct indexes from each lane to channel 0,
+                           then no traffic. The run prints the cycles from the last
+                           result to the last write to bank 15 and fails above 3,000.
+========================== ============================================================
 
 Shadow credits
 --------------
@@ -296,11 +332,12 @@ Results and figures
 Each run prints a progress line every 5,000 cycles and a line for each step,
 and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A failed
 check prints a line that starts with ``ERROR``. After 20 errors, or when the
-watchdog expires at 400 us, the run stops with ``BENCH FAIL``. The workload
-prints ``FIGURE read_results_per_kcycle N``, which must reach 1,875, and
-``FIGURE cycles N``. The drain check prints how many cycles into the idle
-time the last DRAM write came. The shadow run prints the worst latency of
-each seed and case, and the total over the run.
+watchdog expires at 400 us, the run stops with ``BENCH FAIL``. A lane that
+returns nothing for 5,000 cycles while its oldest packet has waited as long
+fails the run. The workload prints ``FIGURE read_results_per_kcycle N``,
+which must reach 1,875, and ``FIGURE cycles N``. The drain check prints how
+many cycles into the idle time the last DRAM write came. The shadow run
+prints the worst latency of each seed and case, and the total over the run.
 
 A failed check uses ``$display`` and the closing line rather than
 ``$error``, because the simulator stops at the first ``$error`` before the

@@ -22,10 +22,10 @@ module rlc_rldram_model #(
   input  logic [15:0]  refresh_interval
 );
 
-  // Sample outputs well after the edge, and again late in the cycle, so that an output that
-  // changes away from the edge of phy_clk is seen.
+  // Sample outputs well after the edge, and again at 80% of the cycle, so that an output that
+  // changes away from the edge of phy_clk is seen. The late sample follows the measured period.
   localparam realtime SAMPLE_DELAY = 0.3;
-  localparam realtime LATE_DELAY = 1.5;
+  localparam real LATE_FRACTION = 0.8;
 
   logic [287:0] storage [logic [21:0]];
   logic [287:0] written [logic [21:0]];
@@ -33,6 +33,8 @@ module rlc_rldram_model #(
   longint due_cycle [$];
   logic [287:0] due_data [$];
   int read_latency = READ_LATENCY;
+  realtime last_edge = -1.0;
+  realtime late_delay = SAMPLE_DELAY;
   longint cycle = 0;
   int violations = 0;
   int reads = 0;
@@ -48,6 +50,9 @@ module rlc_rldram_model #(
   longint refresh_count = 0;
   longint refresh_enable_cycle = 0;
   int refresh_next_bank = 0;
+  longint refresh_worst_late = 0;
+  longint refresh_worst_early = 0;
+  longint refresh_checked = 0;
 
   initial begin
     rddata_valid = 0;
@@ -65,6 +70,13 @@ module rlc_rldram_model #(
   function automatic void set_read_latency(int latency);
     if (due_cycle.size() != 0) violation("read latency changed with reads pending");
     read_latency = latency;
+  endfunction
+
+  // Clear the worst refresh offsets
+  function automatic void clear_refresh_figures();
+    refresh_worst_late = 0;
+    refresh_worst_early = 0;
+    refresh_checked = 0;
   endfunction
 
   // Load an entry into every bank
@@ -126,7 +138,12 @@ module rlc_rldram_model #(
         refresh_count = 0;
       end
       else begin
+        longint offset;
         refresh_count++;
+        offset = cycle - refresh_anchor - refresh_count * interval;
+        refresh_checked++;
+        if (offset > refresh_worst_late) refresh_worst_late = offset;
+        if (-offset > refresh_worst_early) refresh_worst_early = -offset;
         if (int'(bank) != refresh_next_bank) violation($sformatf("refresh of bank %0d, expected bank %0d", bank, refresh_next_bank));
         if (cycle > refresh_anchor + refresh_count * interval + 32) violation($sformatf("refresh %0d cycles late", cycle - refresh_anchor - refresh_count * interval));
         if (cycle < refresh_anchor + refresh_count * interval - 32) violation($sformatf("refresh %0d cycles early", refresh_anchor + refresh_count * interval - cycle));
@@ -157,6 +174,8 @@ module rlc_rldram_model #(
 
       @(posedge phy_clk);
       cycle++;
+      if (last_edge >= 0) late_delay = LATE_FRACTION * ($realtime - last_edge);
+      last_edge = $realtime;
       #(SAMPLE_DELAY);
 
       // Return read data that is due
@@ -225,7 +244,7 @@ module rlc_rldram_model #(
       else refresh_enabled = 0;
 
       // Check that the outputs hold through the cycle
-      #(LATE_DELAY - SAMPLE_DELAY);
+      #(late_delay - SAMPLE_DELAY);
       if (check_enable && !quiet) begin
         if (cmd0_valid !== sample_cmd0_valid || cmd1_valid !== sample_cmd1_valid) violation("command valid changed away from the clock edge");
         if (sample_cmd0_valid === 1'b1 && {cmd0_write, cmd0_bank, cmd0_addr} !== {sample_cmd0_write, sample_cmd0_bank, sample_cmd0_addr}) violation("slot 0 command changed away from the clock edge");

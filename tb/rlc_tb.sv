@@ -4,7 +4,6 @@
 module rlc_tb;
   import rlc_ref_model::*;
 
-  localparam realtime PHY_PERIOD = 1.876;
   localparam int REGISTER_KEY = 1 << 20;
   localparam int RESET_MARGIN = 5;
   localparam int ERROR_LIMIT = 20;
@@ -87,6 +86,7 @@ module rlc_tb;
 
   // Clocks and resets
   realtime core_period = 0.9;
+  realtime phy_period [4] = '{default: 1.876};
   logic core_clk = 0;
   logic core_rst_n = 0;
   logic [3:0] phy_clk = '0;
@@ -415,6 +415,25 @@ module rlc_tb;
     endcase
   endfunction
 
+  function automatic void dram_clear_refresh(int channel);
+    case (channel)
+      0: dram0.clear_refresh_figures();
+      1: dram1.clear_refresh_figures();
+      2: dram2.clear_refresh_figures();
+      default: dram3.clear_refresh_figures();
+    endcase
+  endfunction
+
+  // Worst lateness, worst earliness and count of the refreshes checked since the last clear
+  function automatic void dram_refresh_figures(int channel, output longint late, output longint early, output longint count);
+    case (channel)
+      0: begin late = dram0.refresh_worst_late; early = dram0.refresh_worst_early; count = dram0.refresh_checked; end
+      1: begin late = dram1.refresh_worst_late; early = dram1.refresh_worst_early; count = dram1.refresh_checked; end
+      2: begin late = dram2.refresh_worst_late; early = dram2.refresh_worst_early; count = dram2.refresh_checked; end
+      default: begin late = dram3.refresh_worst_late; early = dram3.refresh_worst_early; count = dram3.refresh_checked; end
+    endcase
+  endfunction
+
   function automatic int dram_bank_reads(int channel, int bank);
     case (channel)
       0: return dram0.bank_reads[bank];
@@ -438,9 +457,9 @@ module rlc_tb;
       #(0.137 + 0.419 * c);
       forever begin
         phy_clk[c] = 1;
-        #(PHY_PERIOD / 2.0);
+        #(phy_period[c] / 2.0);
         phy_clk[c] = 0;
-        #(PHY_PERIOD / 2.0);
+        #(phy_period[c] / 2.0);
       end
     end
 
@@ -860,7 +879,7 @@ module rlc_tb;
   function automatic void update_channel_checks();
     for (int c = 0; c < 4; c++) begin
       int floor;
-      while (timing_value[c].size() > 0 && timing_reached[c][0] >= 0 && $realtime >= timing_reached[c][0] + 30 * PHY_PERIOD) begin
+      while (timing_value[c].size() > 0 && timing_reached[c][0] >= 0 && $realtime >= timing_reached[c][0] + 30 * phy_period[c]) begin
         timing_certain[c] = timing_value[c].pop_front();
         void'(timing_lane[c].pop_front());
         void'(timing_accept[c].pop_front());
@@ -870,7 +889,7 @@ module rlc_tb;
       for (int i = 0; i < timing_value[c].size(); i++) if (timing_value[c][i] < floor) floor = timing_value[c][i];
       row_cycle[c] = 4'(floor);
 
-      while (refresh_value[c].size() > 0 && refresh_reached[c][0] >= 0 && $realtime >= refresh_reached[c][0] + 30 * PHY_PERIOD) begin
+      while (refresh_value[c].size() > 0 && refresh_reached[c][0] >= 0 && $realtime >= refresh_reached[c][0] + 30 * phy_period[c]) begin
         refresh_certain[c] = refresh_value[c].pop_front();
         void'(refresh_lane[c].pop_front());
         void'(refresh_accept[c].pop_front());
@@ -919,8 +938,10 @@ module rlc_tb;
       update_channel_checks();
       if (errors + dram_violations() >= ERROR_LIMIT) stop_failed();
       for (int lane = 0; lane < 2; lane++) begin
+        longint oldest;
+        oldest = (outstanding[lane].size() > 0) ? outstanding[lane][0].accept_cycle : cycle;
         if (core_rst_n && outstanding[lane].size() > 0 && cycle - last_result_cycle[lane] > 5000 &&
-            cycle - ready_low_cycle[lane] > 5000) begin
+            cycle - oldest > 5000 && cycle - ready_low_cycle[lane] > 5000) begin
           fail($sformatf("lane %0d returned nothing for 5000 cycles with %0d outstanding", lane, outstanding[lane].size()));
           last_result_cycle[lane] = cycle;
         end
@@ -980,7 +1001,7 @@ module rlc_tb;
       end
     end
     if (core) core_rst_n = 1;
-    for (int c = 0; c < 4; c++) if (phys[c] || core) refresh_hold[c] = $realtime + 60 * PHY_PERIOD;
+    for (int c = 0; c < 4; c++) if (phys[c] || core) refresh_hold[c] = $realtime + 60 * phy_period[c];
   endtask
 
   // Rewrite every entry written before a core reset
@@ -1044,7 +1065,7 @@ module rlc_tb;
     #(60 + $urandom_range(1000) / 1000.0);
     phy_rst_n = 4'hF;
     core_rst_n = 1;
-    for (int c = 0; c < 4; c++) refresh_hold[c] = $realtime + 60 * PHY_PERIOD;
+    for (int c = 0; c < 4; c++) refresh_hold[c] = $realtime + 60 * phy_period[c];
     run(4);
   endtask
 
@@ -1973,6 +1994,91 @@ module rlc_tb;
       send(config_read(1 - c % 2, channel_register(c, REG_REFRESH)));
     end
     settle();
+    refresh_phase();
+  endtask
+
+  // Follow every channel's refresh schedule through a long phase of one setting. The default of 35,000
+  // PHY cycles lets a schedule paced from core_clk drift past 32 cycles on a clock 0.1% off its period.
+  task automatic refresh_phase();
+    int length = 35000;
+    int refresh = 256;
+    int timing = 5;
+    string traffic = "idle";
+    realtime slowest = 0;
+    int waited = 0;
+    void'($value$plusargs("refresh_phase=%d", length));
+    void'($value$plusargs("refresh_value=%d", refresh));
+    void'($value$plusargs("row_cycle=%d", timing));
+    void'($value$plusargs("refresh_traffic=%s", traffic));
+    $display("timing: row cycle %0d, refresh %0d, %s for %0d PHY cycles", timing, refresh, traffic, length);
+
+    // Let every update walk end, so that no write delays the refresh that the check starts from
+    for (int c = 0; c < 4; c++) wait_channel_quiet(c, 100);
+
+    // Set both registers and wait for every refresh check to restart
+    change_channels(timing, refresh);
+    settle();
+    while (refresh_check != 4'hF && waited < 1000) begin
+      run(1);
+      waited++;
+    end
+    if (refresh_check != 4'hF) fail($sformatf("refresh checks %b still off 1000 cycles after the write", refresh_check));
+    for (int c = 0; c < 4; c++) dram_clear_refresh(c);
+
+    // Start the traffic
+    case (traffic)
+      "idle": ;
+      "full": begin
+        for (int lane = 0; lane < 2; lane++) begin
+          set_mix(lane, 50, 50, 0, 0);
+          idle_percent[lane] = 0;
+          auto_on[lane] = 1;
+        end
+      end
+      "burst": update_burst();
+      default: fail($sformatf("unknown refresh traffic %s", traffic));
+    endcase
+
+    // Run every PHY clock for the length of the phase
+    foreach (phy_period[c]) if (phy_period[c] > slowest) slowest = phy_period[c];
+    run(int'(length * slowest / core_period) + 1);
+    settle();
+
+    for (int c = 0; c < 4; c++) begin
+      longint late;
+      longint early;
+      longint count;
+      dram_refresh_figures(c, late, early, count);
+      $display("timing: channel %0d refresh worst %0d cycles late, %0d early, over %0d refreshes", c, late, early, count);
+      if (refresh > 0 && count < length / refresh - 2)
+        fail($sformatf("channel %0d checked %0d refreshes, expected %0d", c, count, length / refresh));
+    end
+  endtask
+
+  // Send 32 updates of distinct indexes from each lane to channel 0, then wait for their last writes
+  task automatic update_burst();
+    int ends [2];
+    longint last_result;
+    longint last_end = -1;
+    int waited = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      ends[lane] = walk_end_cycle[0][lane].size();
+      for (int k = 0; k < 32; k++) send(update(lane, {18'h18000 + 18'(64 * lane + k), 2'd0}));
+    end
+    settle();
+    last_result = (last_result_cycle[0] > last_result_cycle[1]) ? last_result_cycle[0] : last_result_cycle[1];
+    while ((walk_end_cycle[0][0].size() < ends[0] + 32 || walk_end_cycle[0][1].size() < ends[1] + 32) && waited < 6000) begin
+      run(1);
+      waited++;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (walk_end_cycle[0][lane].size() < ends[lane] + 32) fail($sformatf("burst: lane %0d has %0d of 32 walks ended", lane, walk_end_cycle[0][lane].size() - ends[lane]));
+      else if (walk_end_cycle[0][lane][$] > last_end) last_end = walk_end_cycle[0][lane][$];
+    end
+    if (last_end >= 0) begin
+      $display("burst: last write to bank 15 %0d cycles after the last result", last_end - last_result);
+      if (last_end - last_result > 3000) fail($sformatf("burst: last write %0d cycles after the last result", last_end - last_result));
+    end
   endtask
 
   // Register test
@@ -2251,11 +2357,20 @@ module rlc_tb;
   // Choose and run the test
   initial begin
     realtime limit;
+    string periods;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("drain_cycles=%d", drain_cycles));
     void'($urandom(seed));
-    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+
+    // Set each PHY clock before its first edge
+    if ($value$plusargs("phy_ps=%s", periods)) begin
+      int ps [4];
+      if ($sscanf(periods, "%d,%d,%d,%d", ps[0], ps[1], ps[2], ps[3]) != 4) fail($sformatf("phy_ps=%s needs four periods", periods));
+      else foreach (ps[c]) phy_period[c] = ps[c] / 1000.0;
+    end
+    $display("test %s, seed %0d, core period %0.3f ns, PHY periods %0.3f %0.3f %0.3f %0.3f ns", test_name, seed, core_period,
+             phy_period[0], phy_period[1], phy_period[2], phy_period[3]);
     preload(test_name == "workload" ? 1024 : 128);
     seed_versions();
     if (test_name != "workload") begin
