@@ -70,6 +70,9 @@ Each channel model stores every bank sparsely, starts at zero, and returns
 read data after its read latency in command order. The latency is a
 parameter with a default of 12 cycles. The tests other than the workload
 set it from 4 to 24 for each channel while no read is pending. The model
+can also draw the latency of each read from 4 to 24 cycles. A read then
+returns no earlier than the cycle after the read before it, so the data
+stay in command order and no read waits more than 24 cycles. The model
 counts every time in cycles of its own ``phy_clkN`` and samples the pins
 again at 80% of the measured period. It reports these faults at the pins.
 
@@ -108,8 +111,9 @@ plus arguments                                                            what t
 ========================================================================= =============================================================
 ``+test=workload``                                                        lookups only on both lanes every cycle, both result lanes ready,
                                                                           half of them to preloaded entries; throughput over 10,000
-                                                                          cycles after a 2,000-cycle ramp, and reads spread over all 16
-                                                                          banks of every channel
+                                                                          cycles after a 2,000-cycle ramp, first with every read
+                                                                          returned after 24 cycles and then with latencies drawn from 4
+                                                                          to 24, and reads spread over all 16 banks of every channel
 ``+test=mixed +seed=1``                                                   random lookups, updates, configuration writes and reads of top
                                                                           and channel registers, bad opcodes, unmapped addresses and
                                                                           writes of read-only registers, with gaps and results held back
@@ -184,6 +188,17 @@ plus argument              effect
                            then no traffic. The run prints the cycles from the last
                            result to the last write to bank 15 and fails above 3,000.
 ========================== ============================================================
+
+Throughput
+----------
+
+The workload measures the throughput twice, with a ramp of 2,000 cycles
+before each window of 10,000 cycles. The first pass returns every read 24
+cycles after its command, and the second draws each read's latency from 4
+to 24. The bench waits for every result between the passes, because the
+latency changes only while no read is pending. ``+read_latency=N`` or
+``+read_latency=spread`` measures one condition alone, and ``+ramp=N`` and
+``+window=N`` set the two lengths.
 
 Shadow credits
 --------------
@@ -334,9 +349,10 @@ and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A failed
 check prints a line that starts with ``ERROR``. After 20 errors, or when the
 watchdog expires at 400 us, the run stops with ``BENCH FAIL``. A lane that
 returns nothing for 5,000 cycles while its oldest packet has waited as long
-fails the run. The workload prints ``FIGURE read_results_per_kcycle N``,
-which must reach 1,875, and ``FIGURE cycles N``. The drain check prints how
-many cycles into the idle time the last DRAM write came. The shadow run
+fails the run. The workload prints the throughput of each latency
+condition, then ``FIGURE read_results_per_kcycle N`` with the lower of the
+two, which must reach 1,875, and ``FIGURE cycles N``. The drain check prints
+how many cycles into the idle time the last DRAM write came. The shadow run
 prints the worst latency of each seed and case, and the total over the run.
 
 A failed check uses ``$display`` and the closing line rather than

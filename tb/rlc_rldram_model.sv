@@ -33,6 +33,8 @@ module rlc_rldram_model #(
   longint due_cycle [$];
   logic [287:0] due_data [$];
   int read_latency = READ_LATENCY;
+  int spread_low = 0;
+  int spread_high = 0;
   realtime last_edge = -1.0;
   realtime late_delay = SAMPLE_DELAY;
   longint cycle = 0;
@@ -70,6 +72,15 @@ module rlc_rldram_model #(
   function automatic void set_read_latency(int latency);
     if (due_cycle.size() != 0) violation("read latency changed with reads pending");
     read_latency = latency;
+    spread_low = 0;
+    spread_high = 0;
+  endfunction
+
+  // Draw the latency of each read from low to high while no read is pending
+  function automatic void set_read_latency_spread(int low, int high);
+    if (due_cycle.size() != 0) violation("read latency changed with reads pending");
+    spread_low = low;
+    spread_high = high;
   endfunction
 
   // Clear the worst refresh offsets
@@ -228,9 +239,17 @@ module rlc_rldram_model #(
           written[key] = wrdata;
         end
         else begin
+          longint due;
           reads++;
           bank_reads[cmd0_bank]++;
-          due_cycle.push_back(cycle + longint'(read_latency));
+
+          // Keep drawn latencies in command order
+          if (spread_high > 0) begin
+            due = cycle + longint'($urandom_range(spread_high, spread_low));
+            if (due_cycle.size() > 0 && due <= due_cycle[$]) due = due_cycle[$] + 1;
+          end
+          else due = cycle + longint'(read_latency);
+          due_cycle.push_back(due);
           due_data.push_back(stored(cmd0_bank, cmd0_addr));
         end
       end

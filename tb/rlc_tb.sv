@@ -415,6 +415,15 @@ module rlc_tb;
     endcase
   endfunction
 
+  function automatic void dram_latency_spread(int channel, int low, int high);
+    case (channel)
+      0: dram0.set_read_latency_spread(low, high);
+      1: dram1.set_read_latency_spread(low, high);
+      2: dram2.set_read_latency_spread(low, high);
+      default: dram3.set_read_latency_spread(low, high);
+    endcase
+  endfunction
+
   function automatic void dram_clear_refresh(int channel);
     case (channel)
       0: dram0.clear_refresh_figures();
@@ -1099,24 +1108,55 @@ module rlc_tb;
 
   // Workload test
   task automatic test_workload();
+    string latency = "";
+    int ramp = 2000;
+    int window = 10000;
     int rate;
-    int rate0;
-    int rate1;
+    int lowest = -1;
+    void'($value$plusargs("read_latency=%s", latency));
+    void'($value$plusargs("ramp=%d", ramp));
+    void'($value$plusargs("window=%d", window));
     hot_percent = 0;
     preload_percent = 50;
-    for (int lane = 0; lane < 2; lane++) begin
-      set_mix(lane, 100, 0, 0, 0);
-      auto_on[lane] = 1;
+    for (int lane = 0; lane < 2; lane++) set_mix(lane, 100, 0, 0, 0);
+    if (latency == "") begin
+      workload_phase("24", ramp, window, rate);
+      lowest = rate;
+      workload_phase("spread", ramp, window, rate);
+      if (rate < lowest) lowest = rate;
     end
-    $display("workload: lookups on both lanes, ramp 2000 cycles");
-    run(2000);
-    measure(10000, rate, rate0, rate1);
-    $display("workload: lane 0 %0d, lane 1 %0d results per 1000 cycles", rate0, rate1);
-    $display("FIGURE read_results_per_kcycle %0d", rate);
-    settle();
+    else begin
+      workload_phase(latency, ramp, window, rate);
+      lowest = rate;
+    end
+    $display("FIGURE read_results_per_kcycle %0d", lowest);
     $display("FIGURE cycles %0d", cycle);
-    if (rate < 1875) fail($sformatf("throughput %0d results per 1000 cycles, below 1875", rate));
+    if (lowest < 1875) fail($sformatf("throughput %0d results per 1000 cycles, below 1875", lowest));
     for (int c = 0; c < 4; c++) check_bank_spread(c);
+  endtask
+
+  // Measure the workload with every read returned after a fixed latency, or with latencies drawn from 4 to 24
+  task automatic workload_phase(string latency, int ramp, int window, output int rate);
+    string condition;
+    int rate0;
+    int rate1;
+    if (latency == "spread") begin
+      condition = "read latency 4 to 24";
+      for (int c = 0; c < 4; c++) dram_latency_spread(c, 4, 24);
+    end
+    else begin
+      condition = $sformatf("read latency %0d", latency.atoi());
+      if (latency.atoi() < 4 || latency.atoi() > 24) fail($sformatf("read latency %s outside 4 to 24", latency));
+      for (int c = 0; c < 4; c++) dram_latency(c, latency.atoi());
+    end
+    $display("workload: %s, lookups on both lanes, ramp %0d cycles", condition, ramp);
+    auto_on[0] = 1;
+    auto_on[1] = 1;
+    run(ramp);
+    measure(window, rate, rate0, rate1);
+    $display("workload: %s, lane 0 %0d, lane 1 %0d, total %0d results per 1000 cycles over %0d cycles", condition,
+             rate0, rate1, rate, window);
+    settle();
   endtask
 
   // Check that the reads of a channel reach every bank
