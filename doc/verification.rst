@@ -110,7 +110,7 @@ The bench runs once for each of these lines of plus arguments.
 plus arguments                                                            what the run checks
 ========================================================================= =============================================================
 ``+test=workload``                                                        lookups only on both lanes every cycle, both result lanes ready,
-                                                                          half of them to preloaded entries; throughput over 10,000
+                                                                          half of them to preloaded entries; throughput measured over 10,000
                                                                           cycles after a 2,000-cycle ramp, first with every read
                                                                           returned after 24 cycles and then with latencies drawn from 4
                                                                           to 24, and reads spread over all 16 banks of every channel
@@ -351,7 +351,9 @@ watchdog expires at 400 us, the run stops with ``BENCH FAIL``. A lane that
 returns nothing for 5,000 cycles while its oldest packet has waited as long
 fails the run. The workload prints the throughput of each latency
 condition, then ``FIGURE read_results_per_kcycle N`` with the lower of the
-two, which must reach 1,875, and ``FIGURE cycles N``. The drain check prints
+two, ``FIGURE cycles N`` and a line that compares the figure with the target
+of 1,875. The run does not fail on the figure. The sign-off goal on
+``bench_read_results_per_kcycle`` judges it. The drain check prints
 how many cycles into the idle time the last DRAM write came. The shadow run
 prints the worst latency of each seed and case, and the total over the run.
 
