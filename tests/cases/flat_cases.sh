@@ -93,12 +93,15 @@ last=${block_instances##* }
 FLAT_CHAN_INSTANCES=${block_instances% *} run_case block_without_$last 1 \
     "loaded nets have no parasitics, such as $last/" "flat_timing: FAIL"
 
-# Time the block's shift mode with scan_en held at 1 on the port, which closes every clock gate's
-# arc for the rising clock
-mkdir -p "$out/gates_held"
-cp constraints/rlc_top/common.sdc "$out/gates_held/common.sdc"
-{ cat constraints/rlc_top/shift.sdc; echo "set_case_analysis 1 [get_ports scan_en]"; } > "$out/gates_held/shift.sdc"
-FLAT_SDC_DIR=$out/gates_held FLAT_MODES=shift FLAT_CORNERS=slow run_case block_gates_held 1 \
+# Time the block's shift mode with every clock gate held closed, so that no rising clock edge
+# reaches the registers behind the gates
+mkdir -p "$out/gates_closed"
+cp constraints/rlc_top/common.sdc "$out/gates_closed/common.sdc"
+{ cat constraints/rlc_top/shift.sdc
+  echo 'set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA || lib_pin_name == SE"]'
+} > "$out/gates_closed/shift.sdc"
+FLAT_CHAN_INSTANCES=$block_instances FLAT_SDC_DIR=$out/gates_closed FLAT_MODES=shift FLAT_CORNERS=slow \
+    run_case block_gates_closed 1 \
     "register and SRAM clock pins without a rising clock arrival, such as" "flat_timing: FAIL"
 
 echo "flat_cases: $passed passed, $failed failed"
