@@ -49,6 +49,12 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# scan_en in shift mode, driven by the tester like the scan inputs
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/macro/fakeregfile_128x64.v"]

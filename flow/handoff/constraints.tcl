@@ -233,7 +233,8 @@ emit ""
 # Held pins
 if {$mode eq "shift"} {
   emit "# Hold the scan flops' SE pins, test_mode and the raw resets at 1, since this mode only shifts the chains" \
-    "# The clock gates' test pins stay free, because a constant 1 there disables the gate's arc for the rising clock."
+    "# Hold the clock gates' test pins at 0 in the timer, because a case value of 1 there disables the gate's arc" \
+    "# for the rising clock and leaves the registers behind it untimed. The gate keeps that arc with 0."
 } else {
   emit "# Hold scan_en and test_mode at 0, since the functional mode never shifts the chains"
 }
@@ -332,6 +333,10 @@ if {$level eq "rlc_chan"} {
     budget set_input_delay [ports_of $clock] $::scan_input_delay "\[get_ports {[join $inputs]}\]"
     budget set_output_delay [ports_of $clock] $::scan_output_delay "\[get_ports {[join $outputs]}\]"
   }
+  if {$mode eq "shift"} {
+    emit "# Give scan_en the budget of the scan inputs, since the tester drives it like them"
+    budget set_input_delay [ports_of core_clk] $::scan_input_delay {[get_ports scan_en]}
+  }
 }
 
 # Interfaces of the top level
@@ -376,6 +381,10 @@ if {$level eq "rlc_top"} {
     set second [expr {11 + 8 * $channel}]
     budget set_input_delay [ports_of phy_clk$channel] $::scan_input_delay "\[get_ports {scan_in\[$first\] scan_in\[$second\]}\]"
     budget set_output_delay [ports_of phy_clk$channel] $::scan_output_delay "\[get_ports {scan_out\[$first\] scan_out\[$second\]}\]"
+  }
+  if {$mode eq "shift"} {
+    emit "# Give scan_en the budget of the scan inputs, since the tester drives it like them"
+    budget set_input_delay $core $::scan_input_delay {[get_ports scan_en]}
   }
 }
 
