@@ -111,9 +111,10 @@ plus arguments                                                            what t
 ========================================================================= =============================================================
 ``+test=workload``                                                        lookups only on both lanes every cycle, both result lanes ready,
                                                                           half of them to preloaded entries; throughput measured over 10,000
-                                                                          cycles after a 2,000-cycle ramp, first with every read
-                                                                          returned after 24 cycles and then with latencies drawn from 4
-                                                                          to 24, and reads spread over all 16 banks of every channel
+                                                                          cycles after a 2,000-cycle ramp with every read returned after
+                                                                          24 cycles, with latencies drawn from 4 to 24, and then with every
+                                                                          read returned after 4 cycles, where it must reach 1,875 results
+                                                                          per 1,000 cycles; reads spread over all 16 banks of every channel
 ``+test=mixed +seed=1``                                                   random lookups, updates, configuration writes and reads of top
                                                                           and channel registers, bad opcodes, unmapped addresses and
                                                                           writes of read-only registers, with gaps and results held back
@@ -192,13 +193,14 @@ plus argument              effect
 Throughput
 ----------
 
-The workload measures the throughput twice, with a ramp of 2,000 cycles
-before each window of 10,000 cycles. The first pass returns every read 24
-cycles after its command, and the second draws each read's latency from 4
-to 24. The bench waits for every result between the passes, because the
-latency changes only while no read is pending. ``+read_latency=N`` or
-``+read_latency=spread`` measures one condition alone, and ``+ramp=N`` and
-``+window=N`` set the two lengths.
+The workload measures the throughput three times, with a ramp of 2,000
+cycles before each window of 10,000 cycles. The first pass returns every
+read 24 cycles after its command, the second draws each read's latency from
+4 to 24, and the third returns every read 4 cycles after its command. The
+bench waits for every result between the passes, because the latency
+changes only while no read is pending. ``+read_latency=N`` or
+``+read_latency=spread`` measures one condition alone, with no pass at
+latency 4 after it, and ``+ramp=N`` and ``+window=N`` set the two lengths.
 
 Shadow credits
 --------------
@@ -349,11 +351,13 @@ and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A failed
 check prints a line that starts with ``ERROR``. After 20 errors, or when the
 watchdog expires at 400 us, the run stops with ``BENCH FAIL``. A lane that
 returns nothing for 5,000 cycles while its oldest packet has waited as long
-fails the run. The workload prints the throughput of each latency
-condition, then ``FIGURE read_results_per_kcycle N`` with the lower of the
-two, ``FIGURE cycles N`` and a line that compares the figure with the target
-of 1,875. The run does not fail on the figure. The sign-off goal on
-``bench_read_results_per_kcycle`` judges it. The drain check prints
+fails the run. The workload prints the throughput of the first two
+passes, then ``FIGURE read_results_per_kcycle N`` with the lower of the
+two, ``FIGURE cycles N`` with the cycles run so far, and a line that
+compares the figure with the target of 1,875. The run does not fail on the
+figure. The sign-off goal on ``bench_read_results_per_kcycle`` judges it.
+The pass at read latency 4 follows these lines, prints its throughput, and
+fails the run under 1,875 results per 1,000 cycles. The drain check prints
 how many cycles into the idle time the last DRAM write came. The shadow run
 prints the worst latency of each seed and case, and the total over the run.
 

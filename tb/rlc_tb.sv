@@ -1133,6 +1133,14 @@ module rlc_tb;
     $display("FIGURE cycles %0d", cycle);
     if (lowest < 1875) $display("workload: %0d results per 1000 cycles, under the target of 1875", lowest);
     else $display("workload: %0d results per 1000 cycles, meets the target of 1875", lowest);
+
+    // Hold read latency 4 to the target
+    if (latency == "") begin
+      workload_phase("4", ramp, window, rate);
+      if (rate < 1875) fail($sformatf("throughput %0d results per 1000 cycles at read latency 4, below 1875", rate));
+      else $display("workload: %0d results per 1000 cycles at read latency 4, meets the target of 1875", rate);
+    end
+
     for (int c = 0; c < 4; c++) check_bank_spread(c);
   endtask
 
