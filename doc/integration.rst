@@ -226,9 +226,10 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
 5 fF in the block's constraints. A stronger load or a weaker driver on
 your side takes time out of the budgets above.
 
-Timed flat at SS on the layouts of ``5c4c769``, the PHY inputs meet
-their 750 ps budget with 441.2 ps to spare and the PHY outputs their
-660 ps with 799.2 ps. At FF the PHY inputs meet hold by 31.7 ps.
+Timed flat at SS on the layouts of release 1.2 (``5ab5129``), the PHY
+inputs meet their 750 ps budget with 368.9 ps to spare and the PHY
+outputs their 660 ps with 725.3 ps. At FF the PHY inputs meet hold by
+18.0 ps.
 
 Resets
 ------
@@ -376,19 +377,20 @@ runs at ``5c4c769``.
 Open items
 ----------
 
-* The block is not signed off. In the release run at ``eeb0097`` the
-  partition gave SIGNOFF PASS and the block SIGNOFF OPEN. Its mutant
-  check catches 25 of 30 against 26, and the five survivors change
-  nothing that a test at the ports can see. Every other check of the
-  block passed, the check that the partition passed on the same GDS
-  among them.
-* The throughput holds on the bench's seed, 1,901 results per 1,000
-  cycles against 1,875, but eight long runs of the RTL of ``83b2ac5``
-  gave 1,871 to 1,878, with a mean of 1,874.9.
+* The block is not signed off. In release 1.2 its mutant check catches
+  25 of 30 against 26, and the five survivors change nothing that a
+  test at the ports can see. Its sign-off goal on the throughput misses
+  as below.
+* The throughput misses 1,875 results per 1,000 cycles when the PHY
+  returns reads late. The bench's workload run gives 1,849 with every
+  read returned 24 ``phy_clkN`` cycles after its command and 1,852 with
+  latencies drawn from 4 to 24. Four seeds of 60,000 cycles on the RTL
+  of ``9bd5d7c`` gave 1,857 to 1,866 at latency 24 and 1,881 to 1,888 at
+  latency 4. The 128 reorder slots of each lane are the limit.
 * Both levels are over their first planned sizes. The partition
-  synthesizes to 87,014 cells against 67,000 and the top to 44,448
-  against 25,000 (``5c4c769``), with ``WINDOW_DEPTH`` kept at 48 for
-  throughput.
+  synthesizes to 70,159 cells against 67,000 and routes to 81,531, and
+  the top routes to 63,866 cells (release run of 1.2), with
+  ``WINDOW_DEPTH`` kept at 48 for throughput.
 * The bump positions of the drop analysis are not part of the hand-off.
 * The pin check traces the supply nets on the two highest supply
   layers only (M8 and M9 of the block, M5 and M6 of the partition).

@@ -5,6 +5,76 @@ Each release is one commit. One ``make signoff`` rebuilds it from a clean checko
 ``make handoff`` in the same checkout writes and checks its views. The newest release comes
 first.
 
+Release 1.2
+-----------
+
+Release 1.2 of the lookup controller is commit ``a023b20``. It counts the refresh interval in cycles
+of each channel's own PHY clock, times every register behind a clock gate in the shift mode, and
+measures the throughput at the PHY's longest read latency. Its layouts come from one ``make
+signoff`` from a clean checkout of ``5ab5129``. Commit ``a023b20`` added a throughput check at
+read latency 4 to the bench and changes no layout, so the partition's whole sign-off ran again at
+``a023b20`` on that build. The run record "Release 1.2" under runs/ gives the tests that fail
+without each change and the reports' lines. No ECO was needed, and the tree holds no ECO script or
+patch.
+
+What changed
+~~~~~~~~~~~~
+
+- The refresh interval is counted in cycles of each channel's own ``phy_clkN``. The PHY
+  sequencer toggles a flip-flop in every ``phy_clk`` cycle, and the bank selector counts its
+  changes behind a two-stage synchronizer. Before, the bank selector made its ``phy_clk`` tick
+  from ``core_clk`` at the nominal clock ratio, so a PHY clock off its nominal period moved every
+  refresh off its schedule without bound.
+- REFRESH values from 1 to 63 are not supported, and the interface gives the rules that it had
+  left open: the counting of the shadow-hit latency in clock edges, what BAD_REQUESTS counts, the
+  register bits above the fields, the refresh across a REFRESH write and across resets, when a
+  register write acts, when a reset takes hold at a port, and the rules at the partition's
+  ports.
+- The shift mode times every register behind a clock gate. Its constraints hold the scan flops'
+  SE pins at 1 and the clock gates' test pins at 0, and give ``scan_en`` the scan inputs' budget,
+  because a case value of 1 on a kit clock gate's test pin disables the gate's arc for the rising
+  clock. The hand-off's shift constraints carry the same lines. The project's hold check and flat
+  timing fail on any register, SRAM or partition clock pin without a rising arrival.
+- The workload run measures the throughput at a DRAM read latency of 24 and with latencies drawn
+  from 4 to 24, and its figure misses the target (listed). It then checks the target at latency
+  4, where the block meets it.
+- The partition's waiver of its raw resets names the three reset synchronizers as its targets.
+
+Sign-off
+~~~~~~~~
+
+======== ==============================================================================================
+level    verdict
+======== ==============================================================================================
+rlc_chan ``make signoff`` at ``5ab5129``: SIGNOFF FAIL, 26 checks pass and the mutant check catches 25 of
+         30 against 26. At ``a023b20`` the mutant check catches 26 of 30 and passes (CI run), and a
+         second whole run passed 16 checks before its routing check lost a router session to the
+         machine's memory limit.
+rlc_top  ``make signoff`` at ``5ab5129``: 20 checks pass and the mutant check is open as listed (25 of
+         30), and then the sign-off process ran out of memory before it wrote its report. The IR
+         check passed again at ``a023b20``.
+======== ==============================================================================================
+
+Of the project checks of the same ``make signoff``, the cell, hold-buffer, threshold, timing and
+clock checks of both levels and the flat timing passed, and the floorplan utilization failed as
+listed. The drop check needed the top's report and passed on the IR check of ``a023b20`` (VDD
+1.83%, VSS 1.90% summed). The scan shift passed through every chain of both levels. The equivalence proof, the four-state
+reset simulation and the bump-source check of that run had not ended when this was written.
+
+Open
+~~~~
+
+- The throughput misses 1,875 results per 1,000 cycles at the PHY's longer read latencies (1,849
+  at latency 24 on the bench). The limit is the 128 reorder slots of each lane.
+- The block's mutant draw stands at 25 of 30, with the same five survivors as in 1.1.
+- The partition's floorplan utilization is 54.8% against the specification's 62% start, at the
+  die sized at the RTL freeze.
+- The top has 63,866 placed cells against the 62,000 aimed at, and its sign-off hold at FF is
+  +4.5 ps, under the +5 ps that the release asks.
+- The release run is incomplete, as above, so neither level has one complete sign-off run at
+  ``a023b20``. The block's power figure was lost with the top's report, and the cell and power
+  account (``make account``) and the hand-off (``make handoff``) did not run.
+
 Release 1.1
 -----------
 

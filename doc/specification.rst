@@ -122,6 +122,13 @@ cycle of four and hold the block to 1.75 results a cycle, so steering
 keeps a queue for each lane and channel. For the same reason each
 partition returns results on a port for each lane.
 
+The 128 reorder slots of each lane carry the full rate only while the
+time from a read's issue to its return stays under about 60 core
+cycles. The PHY's longest read latency of 24 ``phy_clk`` cycles (45 ns)
+with the two crossings takes it past that, and the block then returns
+about 1,850 results per 1,000 cycles, short of the 1,875 required. The
+integration notes list this miss.
+
 Shadow-hit latency
 ------------------
 

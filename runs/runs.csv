@@ -84,3 +84,9 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 2026-12-26_rlc_top_route_s9_3,uncommitted,final,51.6,0.0,10.1,not recorded,0,10117,62643
 2026-12-26_rlc_top_route_s9_4,uncommitted,final,50.1,0.0,10.5,not recorded,0,10132,62475
 2026-12-26_rlc_top_route_s9_5,uncommitted,final,51.2,0.0,10.2,not recorded,0,10136,64723
+2026-12-26_rlc_chan_route_s10_0,d63db39,final,22.1,0.0,10.2,not recorded,0,16697,81223
+2026-12-26_rlc_top_route_s10_0,d63db39,final,50.8,0.0,10.1,not recorded,0,10125,65153
+2026-12-26_rlc_chan_route_s10_1,9bd5d7c,final,11.0,0.0,10.1,not recorded,0,16789,81531
+2026-12-26_rlc_top_route_s10_1,9bd5d7c,final,52.3,0.0,10.3,not recorded,0,10135,63866
+2026-12-26_rlc_chan_route_s10_2,5ab5129,final,11.0,0.0,10.1,not recorded,0,16789,81531
+2026-12-26_rlc_top_route_s10_2,5ab5129,final,52.3,0.0,10.3,not recorded,0,10135,63866

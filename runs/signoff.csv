@@ -1,19 +1,19 @@
 name,figure,value
-rlc_chan,bench_cycles,12266
-rlc_chan,bench_read_results_per_kcycle,1901
-rlc_chan,cell_area_um2,16696.8
+rlc_chan,bench_cycles,24417
+rlc_chan,bench_read_results_per_kcycle,1849
+rlc_chan,cell_area_um2,16789
 rlc_chan,core_area_um2,27752.2
 rlc_chan,die_area_um2,28482.6
-rlc_chan,excepted_endpoints,2574
-rlc_chan,exceptions,11
-rlc_chan,hold_slack_ns,0.009008
+rlc_chan,excepted_endpoints,2580
+rlc_chan,exceptions,12
+rlc_chan,hold_slack_ns,0.007153
 rlc_chan,max_delays_ns,1.7
 rlc_chan,period_ns,0.9
-rlc_chan,power_mw,27.4143
-rlc_chan,setup_slack_ns,0.032927
-rlc_chan,synth_cells,70015
-rlc_chan,timed_endpoints,123541
-rlc_chan,wire_length_um,812155
+rlc_chan,power_mw,27.0892
+rlc_chan,setup_slack_ns,0.030314
+rlc_chan,synth_cells,70159
+rlc_chan,timed_endpoints,123514
+rlc_chan,wire_length_um,832875
 rlc_top,bench_cycles,12266
 rlc_top,bench_read_results_per_kcycle,1901
 rlc_top,cell_area_um2,10125.1

@@ -9,10 +9,10 @@ built in ASAP7 for a 1.11 GHz core clock and four 533 MHz PHY clocks,
 as a top level `rlc_top` with four copies of the hardened channel
 partition `rlc_chan`, and 18 SRAMs.
 
-![Routed top level](runs/2026-12-26_rlc_top_route_1.1.png)
+![Routed top level](runs/2026-12-26_rlc_top_route_1.2.png)
 
-The picture shows the routed top level of the release run of 1.1 (commit
-`8070389`) with its signal wires: the four partitions in a row along
+The picture shows the routed top level of the release run of 1.2 (commit
+`5ab5129`) with its signal wires: the four partitions in a row along
 the south edge (their own wires are inside their abstracts), and the
 band of top logic with its two spread groups of reorder SRAMs along the
 north edge. Pictures with the placed cells coloured by unit, from
@@ -27,67 +27,64 @@ purple, ECC brown, crossings pink, PHY sequencer olive).
 
 ## Status
 
-Release 1.1 (commit `8070389`, [doc/release.rst](doc/release.rst))
-recovers power and area from release 1.0.1. Its release run, one `make
-signoff`, one `make handoff` and one `make account` from a clean
-checkout of `8070389`, signs off the partition `rlc_chan`. The block
-`rlc_top` is not signed off: its sign-off is OPEN on the mutant draw
-alone (25 of 30 against 26, listed in `signoff/pending` with the reason
-of each survivor), as in 1.0.1. Of the project checks, only the
-partition's floorplan utilization fails: 54.8% against the
-specification's 62% start, at the die that was sized for 62% at the RTL
-freeze and that this release keeps (listed as `partition_utilization`).
-The figures below come from that run unless a row names another.
+Release 1.2 (commit `a023b20`, [doc/release.rst](doc/release.rst))
+counts the refresh interval in cycles of each channel's own PHY clock,
+times every register behind a clock gate in the shift mode, measures
+the throughput at the PHY's longest read latency, and narrows the
+partition's reset waiver. Its layouts come from one `make signoff` from
+a clean checkout of `5ab5129`. Commit `a023b20` then added a throughput
+check at read latency 4 to the bench, which changes no layout, and a
+second whole sign-off of the partition started at `a023b20` on the same
+build.
+The block `rlc_top` is not signed off. The figures below come from
+those runs unless a row names another.
 
 | level | sign-off run | verdict |
 |---|---|---|
-| `rlc_chan` | `make signoff` at `8070389`, clean build | SIGNOFF PASS: 27 checks pass |
-| `rlc_top` | `make signoff` at `8070389`, same build | SIGNOFF OPEN: 27 checks pass; mutants (25 of 30 against 26) is listed in `signoff/pending` |
+| `rlc_chan` | `make signoff` at `5ab5129`; `signoff run` at `a023b20` on the same build | not signed off in one run. `make signoff` at `5ab5129`: SIGNOFF FAIL, 26 checks pass and the mutant check catches 25 of 30 against 26. The run at `a023b20` passed 16 checks, bench, coverage, rtl, slack and equivalence among them, before its routing check lost a router session to the machine's memory limit, and it was stopped there. The mutant check at `a023b20`, run by CI, catches 26 of 30 and passes (see Open) |
+| `rlc_top` | `make signoff` at `5ab5129`, with the checks that it did not reach run at `a023b20` on the same build | not signed off. 20 checks pass and the mutant check is open as listed (25 of 30 against 26); the sign-off process then ran out of the machine's memory. Its IR check passed again at `a023b20`; the clock, DRC, constraint and goal checks were still running at `a023b20` when this release was recorded (see Open) |
 
-The changes, the attempts behind them and the excerpts of both release
-runs of 1.1 (`2857835`, which missed the flat setup, and `8070389`) are
-in [runs/2026-12-25_release_1.1.rst](runs/2026-12-25_release_1.1.rst).
-The release run of 1.0.1 is in
+The changes, the tests that fail without them and the excerpts of the
+release run are in
+[runs/2026-12-26_release_1.2.rst](runs/2026-12-26_release_1.2.rst).
+Earlier release runs are in
+[runs/2026-12-25_release_1.1.rst](runs/2026-12-25_release_1.1.rst) and
 [runs/2026-12-25_release_1.0.1_2598b25.rst](runs/2026-12-25_release_1.0.1_2598b25.rst),
-and the mutant survivors in
+and the top's mutant survivors in
 [runs/2026-12-25_top_mutants.rst](runs/2026-12-25_top_mutants.rst) and
 [runs/2026-12-25_mutant_patience.rst](runs/2026-12-25_mutant_patience.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS | 0 ps (the release asks +10 ps) | +32.9 ps partition, +43.6 ps top (sign-off); +23.0 ps timed flat | sign-off slack check; `make flat-timing` |
-| hold at SS and FF | 0 ps (the release asks +5 ps) | +9.0 ps partition, +7.1 ps top (sign-off, FF); +10.1 ps timed flat at FF, both modes | sign-off slack check; `make flat-timing` |
-| slew | 320 ps | 246.0 ps in the block (`u_chan0/scan_in[1]`, SS, limit 309.4 ps there), 234.8 ps in the partition | sign-off electrical check |
-| core_clk insertion | 650 ps from the block pin | 601.7 to 619.0 ps at SS through the partitions (top 305.5 to 322.8 ps, partition 296.2 ps); 649.8 ps with the 5% derate in the flat timing | `make clock-checks` |
-| PHY clock insertion | 380 ps from the partition pin | 152.4 ps at SS (170.5 ps from the block pin) | `make clock-checks` |
-| skew | 60 ps in a partition, 120 ps across | 47.1 ps in the partition, 28.9 ps at the top, 63.6 ps across the block at SS | `make clock-checks` |
-| scheduled offsets | none over 120 ps | none applied: the three planned paths meet setup by 64.5, 500.4 and 149.5 ps; the cap is 31.0 ps | [doc/offsets.rst](doc/offsets.rst) |
-| PHY strip share | 40 ps in, 85 ps out (specification) | 31.4 ps in, 72.3 ps out at SS | `make flat-timing` |
-| hold buffers | under 7% of cell area | 0.77% partition (1,501 cells), 0.43% top (609 cells) | `make checks` |
-| static IR drop | 3% for each rail, summed | VDD 1.61%, VSS 1.78% summed | `make check-ir` on both sign-off runs |
-| SLVT cells | at most 28% | 6.2% partition, 7.4% top | `make checks` |
+| setup at SS | 0 ps (the release asks +10 ps) | +30.3 ps partition, +55.9 ps top (sign-off); +16.9 ps timed flat | sign-off slack check; `make flat-timing` |
+| hold at SS and FF | 0 ps (the release asks +5 ps) | +7.2 ps partition, +4.5 ps top (sign-off, FF, `req0_valid` into `u_lane0.ready_release_q`); +10.1 ps timed flat at FF, both modes | sign-off slack check; `make flat-timing` |
+| shift mode over every register | every register clock pin reached | 30,122 of 30,122 in the partition and 14,128 of 14,128 at the top (hold check), 134,608 of 134,608 flat; shift setup at SS +200.3 ps partition, +5,423.5 ps top, +199.7 ps flat; shift hold +20.1 and +32.5 ps at SS, +6.7 and +6.9 ps at FF, +10.1 ps flat at FF | `make checks`; `make flat-timing` |
+| slew | 320 ps | within the limits at both levels (sign-off electrical check; the top's worst figure was lost with its report); clock-pin slew 33.9 ps in the partition at TT | sign-off electrical check |
+| core_clk insertion | 650 ps from the block pin | 594.5 to 605.5 ps at SS through the partitions (top 313.8 to 324.8 ps, partition 280.7 ps); 635.9 ps with the 5% derate in the flat timing | `make clock-checks`; `make flat-timing` |
+| PHY clock insertion | 380 ps from the partition pin | 159.8 ps at SS (178.1 ps from the block pin) | `make clock-checks` |
+| skew | 60 ps in a partition, 120 ps across | 48.8 ps in the partition, 26.6 ps at the top, 62.7 ps across the block at SS | `make clock-checks` |
+| scheduled offsets | none over 120 ps | none applied: the three planned paths meet setup by 86.3, 511.7 and 123.3 ps at SS | [doc/offsets.rst](doc/offsets.rst) |
+| PHY strip share | 40 ps in, 85 ps out (specification) | 31.9 ps in, 73.4 ps out at SS | `make flat-timing` |
+| hold buffers | under 7% of cell area | 0.75% partition (1,466 cells), 0.34% top (482 cells) | `make checks` |
+| static IR drop | 3% for each rail, summed | VDD 1.83%, VSS 1.90% summed (partition from `5ab5129`, top from its IR check at `a023b20`) | `make check-ir` |
+| SLVT cells | at most 28% | 4.4% partition, 3.8% top | `make checks` |
 | die area | 28,483 um2 partition, 175,600 um2 block | 28,483 and 174,234 um2, unchanged | sign-off goals |
 | partition utilization at the floorplan | 62% (2 points of tolerance) | 54.8% (listed) | `make checks` |
 | router violations, unrouted nets | none | none at either level | sign-off routing check |
-| throughput | 1,875 results per 1,000 cycles | 1,901 on the bench's workload run; mean of eight long runs 1,874.9 (RTL of `83b2ac5`, listed) | sign-off bench; [runs/2026-12-24_throughput.rst](runs/2026-12-24_throughput.rst) |
+| throughput | 1,875 results per 1,000 cycles at every read latency from 4 to 24 | 1,849 at read latency 24 and 1,852 with latencies drawn from 4 to 24 on the bench's workload run (listed); 1,893 at latency 4 in the same run; four seeds of 60,000 cycles on the RTL of `9bd5d7c`: 1,857 to 1,866 at latency 24, 1,881 to 1,888 at latency 4 | sign-off goal; [runs/2026-12-26_release_1.2.rst](runs/2026-12-26_release_1.2.rst) |
+| refresh | one every REFRESH cycles of the channel's own `phy_clkN`, at most 32 cycles late | at most 0 cycles late over 136 refreshes a channel with two PHY clocks 0.1% off, 35,000 cycles; at most 20 late at REFRESH 64 with full traffic (probe) | bench `timing` |
 | shadow-hit latency | 12 cycles | at most 10 over 3,136 hits on eight seeds and seven directed cases; exactly 9 on an idle block | bench `shadow` |
-| mutants | 26 of 30 | 27 partition, 25 top (listed) | sign-off mutant checks |
-| coverage | 90% of lines and branches | 100% of lines at both levels, 99.7% and 99.6% of branches | sign-off coverage checks |
-| size | first plan 67,000 cells a partition, 25,000 top | 70,015 and 44,434 synthesized; 81,223 and 65,153 routed | sign-off size figures |
+| mutants | 26 of 30 | 26 of 30 partition at `a023b20` (25 at `5ab5129`, before the latency-4 check), 25 top (listed) | sign-off mutant checks (CI run at `a023b20`) |
+| coverage | 90% of lines and branches | 100% of lines and 99.7% of branches in the partition; the top passes its coverage check (CI at `a023b20`) | sign-off coverage checks |
+| size | first plan 67,000 cells a partition, 25,000 top | 70,159 and 44,448 synthesized; 81,531 and 63,866 routed | sign-off size figures |
 
-Power on the workload, at TT, was 27.41 mW for the partition and
-241.96 mW for the block in the release run of 1.1 at `8070389` (38.71
-and 288.25 mW in release 1.0.1). The partition's figure is the Liberty power of its
+Power on the workload, at TT, was 27.09 mW for the partition in the
+release run at `5ab5129` (27.41 mW in release 1.1), with the workload's
+two measured phases at read latencies of 24 and 4 to 24. The block's
+figure was lost with the top's report, and `make account` did not run
+in this release. The partition's figure is the Liberty power of its
 cells and SRAMs with the workload's activity, plus the fixed 3 mW and
-6 mW that the limits give its two SRAMs (9.0 mW, while the read-only
-workload leaves both SRAMs idle). The block's figure counts each
-partition at its own run's figure (27.41 mW), the top's own cells and
-the ten reorder SRAMs' Liberty power, and their fixed 3 mW each. The
-bench's mixed run, with updates, draws 20.28 mW in the partition
-(31.57 mW in 1.0.1), measured on the build of `2857835`, whose partition
-is the same as the release's. The cells and power by unit and kind are in
-[runs/2026-12-25_cells_power.rst](runs/2026-12-25_cells_power.rst)
-(`make account`).
+6 mW that the limits give its two SRAMs.
 
 Closed:
 
@@ -99,9 +96,16 @@ Closed:
 - The RTL of both levels at full size, with the reference model, the
   RLDRAM3 model and the SRAM models. All twelve bench runs pass at both
   levels.
+- The refresh schedule in cycles of each channel's own PHY clock. The
+  bench's timing run fails on the RTL that paced it from `core_clk`
+  (refresh 33 cycles late on a PHY clock 0.1% fast).
 - The shadow-hit bound (review L2 to L6): every packet uses the shadow
   three cycles after its transfer, and a lane waits behind its own
   update or register packet until it has left.
+- Timing of the shift mode over every register: the constraints hold the
+  scan flops' SE pins at 1 and the clock gates' test pins at 0, and the
+  project's hold check and flat timing fail on a clock pin that no
+  rising edge reaches.
 - Flat timing in both modes at SS and FF. The shift mode holds the reset
   pins high, as the scan protocol does.
 - The flow of both levels from synthesis to GDS, with the block's supply
@@ -111,59 +115,51 @@ Closed:
   group, every supply strap of the two highest supply layers on its own
   net, and plain SDC files for each level, mode and corner, which source
   nothing and are timed against the project's constraints on the same
-  layout. The release run at `2598b25` wrote 38 files and passed every
-  check. From commit `189ba90` on, the hand-off writes its offset table
-  from the build's own clock runs. The hand-off of `2598b25` carries the
-  table as committed there, from the run at `57f4b75`.
+  layout. The release run of 1.1 at `8070389` wrote and checked them; the hand-off of 1.2 did not run, because it needs the top's sign-off report.
 - The PHY strip allowances of the specification agree with the layout,
   and the flat timing fails where the top's share exceeds them.
 - The account of cells and power by unit, kind and buffered net
-  (`make account`).
-- The partition's sign-off, and every check of the block but the
-  mutant draw, in the release run at `2598b25`.
-- Releases 1.0 at `eeb0097`, 1.0.1 at `2598b25` and 1.1 at `8070389`,
-  with their notes in [doc/release.rst](doc/release.rst).
-- The power and area recovery of release 1.1: clock gating in the
-  partition, scan chains ordered by clock gate, hold repair without
-  padding, the router's crosstalk cures off. The partition draws
-  27.41 mW and the block 241.96 mW on the workload, against targets of
-  32.0 and 258 mW, and the partition's hold cells fell to 1,501.
-- The flat timing of release 1.1: the top's routed repair aims at 50 ps
-  of setup, because the flat timing counts the lane budgets from the
-  whole block's mean clock arrival, 28 ps after the top's own. The flat
-  setup at SS went from -11.4 to +23.0 ps.
+  (`make account`), last run on the release of 1.1.
+- Releases 1.0 at `eeb0097`, 1.0.1 at `2598b25`, 1.1 at `8070389` and
+  1.2 at `a023b20`, with their notes in [doc/release.rst](doc/release.rst).
 
 Open, each in `signoff/pending` or the design review with its figure:
 
-- The block is not signed off: the top's mutant draw catches 25 of 30,
+- The block is not signed off. The top's mutant draw catches 25 of 30,
   against 26. The five survivors and why none shows at the ports are
   in `signoff/pending`. The sign-off command's `patience` setting does
   not reach the proofs that would decide two of them, so the row's
-  reason starts with `tool:`. The release runs at `2598b25`, `2857835`
-  and `8070389` tried it again with the same result, the last with
-  sign-off 1.6d, whose proofs still stop after 20 s.
-- The long-run throughput mean is 1,874.9 against 1,875. Three changes of
-  the read path stayed within the seeds' spread, and the limit is the 128
-  reorder slots of each lane.
+  reason starts with `tool:`. Sign-off 1.6d in the release run of 1.2
+  gave the same five survivors.
+- The throughput misses 1,875 results per 1,000 cycles at the PHY's
+  longer read latencies: 1,849 at latency 24 on the bench, 1,857 to
+  1,866 over long runs. The limit is the 128 reorder slots of each
+  lane, which a longer read latency holds longer
+  (`rlc_top:goals:bench_read_results_per_kcycle`,
+  `throughput_long_runs`).
 - Both levels are over their first planned sizes, and `WINDOW_DEPTH`
   stays at 48 for throughput.
 - The hand-off's pin check matches the block's supply pins on M1, M2
   and M6 by place only, and traces nets on M8 and M9 alone.
 - The partition's floorplan utilization is 54.8% against the
-  specification's 62% start, because release 1.1 keeps the die sized at
+  specification's 62% start, because the die stays as it was sized at
   the RTL freeze while synthesis needs less area
   (`partition_utilization`). The specification's start utilization and
   the unchanged die can't both hold, and the choice between them is
   open.
-- The top has 65,153 placed cells against 62,000 (`top_cells`) and
-  1.52 buffers a bit on the partition result buses against 1.5
-  (`top_bus_buffers`), each after six attempts. Dropping the
-  placement's repairs met the bus figure, but the top's clock insertion
-  then moved with the placement past the 650 ps limit in two of three
-  runs.
-- The flat timing's `core_clk` insertion with the 5% derate is 649.8 ps,
-  0.2 ps inside the limit, so a change that moves the top's placement
-  can break it.
+- The top has 63,866 placed cells against 62,000 (`top_cells`). Its
+  partition result buses had 1.52 buffers a bit against 1.5 in release
+  1.1 (`top_bus_buffers`), not measured again.
+- The top's sign-off hold at FF is +4.5 ps, under the +5 ps that the
+  release asks, on a lane input port.
+- The release run is incomplete. Three sign-off runs went side by side
+  with the pre-landing CI run, and the machine's memory limit stopped
+  the top's sign-off process after its mutant check (its report was not
+  written) and a router session of the partition's run at `a023b20`.
+  Neither level has one complete sign-off run at `a023b20`, the block's
+  power figure and worst slew were lost, the top's clock, DRC and
+  constraint checks at `a023b20` had not ended when this was written,
+  and the hand-off and the account did not run.
 
 ## Building
 
