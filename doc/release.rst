@@ -58,8 +58,10 @@ rlc_top  ``make signoff`` at ``5ab5129``: 20 checks pass and the mutant check is
 Of the project checks of the same ``make signoff``, the cell, hold-buffer, threshold, timing and
 clock checks of both levels and the flat timing passed, and the floorplan utilization failed as
 listed. The drop check needed the top's report and passed on the IR check of ``a023b20`` (VDD
-1.83%, VSS 1.90% summed). The scan shift passed through every chain of both levels. The equivalence proof, the four-state
-reset simulation and the bump-source check of that run had not ended when this was written.
+1.83%, VSS 1.90% summed). The scan shift through every chain of both levels, the equivalence proofs of both levels
+(EQUIVALENT in 271 s and 20 s), the four-state reset simulation and the bump-source check passed.
+The ``make signoff`` took 242 minutes and reported three failed steps: the two sign-off runs and
+``make checks`` (the utilization as listed, and the drop check without the top's report).
 
 Open
 ~~~~

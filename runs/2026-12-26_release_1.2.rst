@@ -188,5 +188,7 @@ Of the project checks, the cell, hold-buffer, threshold, timing and clock checks
 passed, and so did the flat timing, with no clock pin unreached in either mode (134,608 pins). The
 floorplan utilization failed as listed (54.8%). The drop check, which reads both levels' reports,
 passed on the partition's report of ``5ab5129`` and the top's IR check of ``a023b20``.
-The scan shift passed through every chain of both levels. The equivalence proof, the four-state
-reset simulation and the bump-source check of that run had not ended when this was written.
+The scan shift through every chain of both levels, the equivalence proofs of both levels
+(EQUIVALENT in 271 s and 20 s), the four-state reset simulation and the bump-source check passed.
+The ``make signoff`` took 242 minutes and reported three failed steps: the two sign-off runs and
+``make checks`` (the utilization as listed, and the drop check without the top's report).
