@@ -11,11 +11,12 @@ Release 1.2
 Release 1.2 of the lookup controller is commit ``a023b20``. It counts the refresh interval in cycles
 of each channel's own PHY clock, times every register behind a clock gate in the shift mode, and
 measures the throughput at the PHY's longest read latency. Its layouts come from one ``make
-signoff`` from a clean checkout of ``5ab5129``. Commit ``a023b20`` added a throughput check at
-read latency 4 to the bench and changes no layout, so the partition's whole sign-off ran again at
-``a023b20`` on that build. The run record "Release 1.2" under runs/ gives the tests that fail
-without each change and the reports' lines. No ECO was needed, and the tree holds no ECO script or
-patch.
+signoff`` from a clean checkout of ``5ab5129``, and ``a023b20`` adds a throughput check at read
+latency 4 to the bench and changes no layout. Both sign-off runs then ran whole on that build, from
+a checkout of ``b6e2fd8``, which adds only documents and records to ``a023b20``. The partition is
+signed off, and the block is not. The run record "Release 1.2" under runs/ gives the tests that
+fail without each change and the reports' lines. No ECO was needed, and the tree holds no ECO
+script or patch.
 
 What changed
 ~~~~~~~~~~~~
@@ -46,22 +47,21 @@ Sign-off
 ======== ==============================================================================================
 level    verdict
 ======== ==============================================================================================
-rlc_chan ``make signoff`` at ``5ab5129``: SIGNOFF FAIL, 26 checks pass and the mutant check catches 25 of
-         30 against 26. At ``a023b20`` the mutant check catches 26 of 30 and passes (CI run), and a
-         second whole run passed 16 checks before its routing check lost a router session to the
-         machine's memory limit.
-rlc_top  ``make signoff`` at ``5ab5129``: 20 checks pass and the mutant check is open as listed (25 of
-         30), and then the sign-off process ran out of memory before it wrote its report. The IR
-         check passed again at ``a023b20``.
+rlc_chan SIGNOFF PASS at ``b6e2fd8``, 28 checks pass. The mutant check catches 26 of 30.
+rlc_top  SIGNOFF OPEN at ``b6e2fd8``, 27 checks pass. The mutant check (25 of 30) and the throughput goal
+         (1,849 against 1,875) are open as listed.
 ======== ==============================================================================================
 
-Of the project checks of the same ``make signoff``, the cell, hold-buffer, threshold, timing and
-clock checks of both levels and the flat timing passed, and the floorplan utilization failed as
-listed. The drop check needed the top's report and passed on the IR check of ``a023b20`` (VDD
-1.83%, VSS 1.90% summed). The scan shift through every chain of both levels, the equivalence proofs of both levels
-(EQUIVALENT in 271 s and 20 s), the four-state reset simulation and the bump-source check passed.
-The ``make signoff`` took 242 minutes and reported three failed steps: the two sign-off runs and
-``make checks`` (the utilization as listed, and the drop check without the top's report).
+On the workload at TT the partition draws 27.24 mW and the block 240.69 mW. The worst slew at SS is
+216.4 ps in the partition and 304.9 ps at the top, against 320 ps. Of the project checks of the
+``make signoff`` at ``5ab5129``, the cell, hold-buffer, threshold, timing and clock checks of both
+levels and the flat timing passed, and the floorplan utilization failed as listed. The scan shift
+through every chain of both levels, the equivalence proofs of both levels (EQUIVALENT in 271 s and
+20 s), the four-state reset simulation and the bump-source check passed. The drop check on the two
+sign-off reports of ``b6e2fd8`` gives VDD 1.83% and VSS 1.90% summed, against 3%. The hand-off ran
+at ``b6e2fd8`` on the release build, and its GDS, pin, view and constraint checks passed. The
+account of cells and power (``make account``) ran there too. It counts 1.30 added cells a bit on
+the partitions' result buses at the top, under the 1.5 aimed at since release 1.1 (1.52 there).
 
 Open
 ~~~~
@@ -73,9 +73,6 @@ Open
   die sized at the RTL freeze.
 - The top has 63,866 placed cells against the 62,000 aimed at, and its sign-off hold at FF is
   +4.5 ps, under the +5 ps that the release asks.
-- The release run is incomplete, as above, so neither level has one complete sign-off run at
-  ``a023b20``. The block's power figure was lost with the top's report, and the cell and power
-  account (``make account``) and the hand-off (``make handoff``) did not run.
 
 Release 1.1
 -----------

@@ -192,3 +192,66 @@ The scan shift through every chain of both levels, the equivalence proofs of bot
 (EQUIVALENT in 271 s and 20 s), the four-state reset simulation and the bump-source check passed.
 The ``make signoff`` took 242 minutes and reported three failed steps: the two sign-off runs and
 ``make checks`` (the utilization as listed, and the drop check without the top's report).
+
+Sign-off runs at b6e2fd8
+------------------------
+
+Both sign-off runs then ran again, one at a time, from a checkout of ``b6e2fd8`` on the build of
+the release run at ``5ab5129``. Commit ``b6e2fd8`` adds only documents, run records and the
+figures of the open list to ``a023b20``, so the bench, the RTL and the constraints are those of the
+release. Each run took one sign-off process at 12 jobs, and nothing else ran beside it. The
+partition's run took 64 minutes and the top's 82. Sampled every 30 seconds, the machine's memory in
+use peaked at 36 GB in the partition's run and 28 GB in the top's, of 47 GB. The lock was compared
+at both levels::
+
+  PASS  mutants      2 of 2 items passed, 3430 s
+  PASS  ir           2 of 2 items passed, 3818 s
+  SIGNOFF PASS rlc_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  OPEN  mutants      1 of 2 items passed, 3217 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+  OPEN  goals        1 of 2 items passed, 0 s
+          fail bench_read_results_per_kcycle: 1849 (at least 1875)
+  SIGNOFF OPEN rlc_top (not signed off): 27 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's mutant check caught 26 of 30 (survivors 2, 8, 21 and 27) and 17 of 20 in control
+logic. The top's draw kept the five survivors of 1.1 (14, 17, 21, 25 and 26), so its row stays
+open with a reason that starts with ``tool:``. The top's clock, DRC, constraint and exception
+checks, which the first run at ``a023b20`` had not finished, passed.
+
+================================== ======================== ========================
+figure (sign-off, ``b6e2fd8``)     rlc_chan                 rlc_top
+================================== ======================== ========================
+setup slack, SS                    +30.3 ps                 +55.9 ps
+hold slack, FF                     +7.2 ps                  +4.5 ps
+shift setup, SS                    +208.3 ps                +5,439.0 ps
+shift hold, FF                     +7.2 ps                  +4.9 ps
+worst slew, SS                     216.4 ps                 304.9 ps (limit 320 ps)
+static drop, VDD and VSS           0.48%, 0.40% (limit 1%)  1.35%, 1.50% (limit 2%)
+power on the workload, TT          27.24 mW                 240.69 mW
+coverage, lines and branches       100%, 99.7%              100%, 99.6%
+================================== ======================== ========================
+
+The power figures differ from those of the run at ``5ab5129`` (27.09 mW in the partition) because
+the workload run of ``a023b20`` adds its phase at read latency 4. The block's 240.69 mW holds 196.67
+mW of SRAMs and partitions as macros. The drop check on both reports gives VDD 1.83% and VSS 1.90%
+summed, as before.
+
+The hand-off (``make handoff``) then ran on the same build and wrote 38 files, with its manifest
+naming ``b6e2fd8``. Its GDS, pin, view and constraint checks passed.
+
+The account of cells and power (``make account``) ran on the same build beside the hand-off. Its
+power figures equal the sign-off's (27.24 mW and 240.69 mW). The partitions' result buses at the
+top carry fewer added cells than in 1.1. Counted from the account's cell table as cells added since
+synthesis whose buffer tree serves the bus, the same count gives 3,111 and 1,076 cells on the 1.1
+layouts (rebuilt as ``s10_0``), the figures of that release:
+
+========================================= ================== ==================
+added cells at the top                    1.1 (``8070389``)  1.2 (``5ab5129``)
+========================================= ================== ==================
+``rs0_data`` and ``rs1_data``, 2,048 bits 3,111 (1.52 a bit) 2,657 (1.30 a bit)
+``rq_data``, 1,024 bits                   1,076 (1.05 a bit) 1,242 (1.21 a bit)
+========================================= ================== ==================
+
+The result buses are under the 1.5 a bit aimed at, so ``top_bus_buffers`` leaves the open list.
+The top's placed cells stay at 63,866 against 62,000 (``top_cells``).

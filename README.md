@@ -32,17 +32,18 @@ counts the refresh interval in cycles of each channel's own PHY clock,
 times every register behind a clock gate in the shift mode, measures
 the throughput at the PHY's longest read latency, and narrows the
 partition's reset waiver. Its layouts come from one `make signoff` from
-a clean checkout of `5ab5129`. Commit `a023b20` then added a throughput
-check at read latency 4 to the bench, which changes no layout, and a
-second whole sign-off of the partition started at `a023b20` on the same
-build.
-The block `rlc_top` is not signed off. The figures below come from
-those runs unless a row names another.
+a clean checkout of `5ab5129`, and `a023b20` changes no layout. Both
+sign-off runs then ran whole, one at a time, from a checkout of
+`b6e2fd8` (`a023b20` with documents and records) on that build. The
+partition is signed off. The block `rlc_top` is not. The sign-off
+figures below come from those two runs, and the figures of the
+project's own checks from the `make signoff` at `5ab5129`, on the same
+layouts.
 
 | level | sign-off run | verdict |
 |---|---|---|
-| `rlc_chan` | `make signoff` at `5ab5129`; `signoff run` at `a023b20` on the same build | not signed off in one run. `make signoff` at `5ab5129`: SIGNOFF FAIL, 26 checks pass and the mutant check catches 25 of 30 against 26. The run at `a023b20` passed 16 checks, bench, coverage, rtl, slack and equivalence among them, before its routing check lost a router session to the machine's memory limit, and it was stopped there. The mutant check at `a023b20`, run by CI, catches 26 of 30 and passes (see Open) |
-| `rlc_top` | `make signoff` at `5ab5129`, with the checks that it did not reach run at `a023b20` on the same build | not signed off. 20 checks pass and the mutant check is open as listed (25 of 30 against 26); the sign-off process then ran out of the machine's memory. Its IR check passed again at `a023b20`; the clock, DRC, constraint and goal checks were still running at `a023b20` when this release was recorded (see Open) |
+| `rlc_chan` | `signoff run` at `b6e2fd8` on the build of `5ab5129` | SIGNOFF PASS, 28 checks pass |
+| `rlc_top` | `signoff run` at `b6e2fd8` on the build of `5ab5129` | SIGNOFF OPEN, not signed off. 27 checks pass, and the mutant check (25 of 30 against 26) and the throughput goal (1,849 against 1,875) are open as listed |
 
 The changes, the tests that fail without them and the excerpts of the
 release run are in
@@ -59,14 +60,14 @@ and the top's mutant survivors in
 | setup at SS | 0 ps (the release asks +10 ps) | +30.3 ps partition, +55.9 ps top (sign-off); +16.9 ps timed flat | sign-off slack check; `make flat-timing` |
 | hold at SS and FF | 0 ps (the release asks +5 ps) | +7.2 ps partition, +4.5 ps top (sign-off, FF, `req0_valid` into `u_lane0.ready_release_q`); +10.1 ps timed flat at FF, both modes | sign-off slack check; `make flat-timing` |
 | shift mode over every register | every register clock pin reached | 30,122 of 30,122 in the partition and 14,128 of 14,128 at the top (hold check), 134,608 of 134,608 flat; shift setup at SS +200.3 ps partition, +5,423.5 ps top, +199.7 ps flat; shift hold +20.1 and +32.5 ps at SS, +6.7 and +6.9 ps at FF, +10.1 ps flat at FF | `make checks`; `make flat-timing` |
-| slew | 320 ps | within the limits at both levels (sign-off electrical check; the top's worst figure was lost with its report); clock-pin slew 33.9 ps in the partition at TT | sign-off electrical check |
+| slew | 320 ps | 216.4 ps partition, 304.9 ps top, at SS; clock-pin slew 33.9 ps in the partition at TT | sign-off electrical check |
 | core_clk insertion | 650 ps from the block pin | 594.5 to 605.5 ps at SS through the partitions (top 313.8 to 324.8 ps, partition 280.7 ps); 635.9 ps with the 5% derate in the flat timing | `make clock-checks`; `make flat-timing` |
 | PHY clock insertion | 380 ps from the partition pin | 159.8 ps at SS (178.1 ps from the block pin) | `make clock-checks` |
 | skew | 60 ps in a partition, 120 ps across | 48.8 ps in the partition, 26.6 ps at the top, 62.7 ps across the block at SS | `make clock-checks` |
 | scheduled offsets | none over 120 ps | none applied: the three planned paths meet setup by 86.3, 511.7 and 123.3 ps at SS | [doc/offsets.rst](doc/offsets.rst) |
 | PHY strip share | 40 ps in, 85 ps out (specification) | 31.9 ps in, 73.4 ps out at SS | `make flat-timing` |
 | hold buffers | under 7% of cell area | 0.75% partition (1,466 cells), 0.34% top (482 cells) | `make checks` |
-| static IR drop | 3% for each rail, summed | VDD 1.83%, VSS 1.90% summed (partition from `5ab5129`, top from its IR check at `a023b20`) | `make check-ir` |
+| static IR drop | 3% for each rail, summed | VDD 1.83%, VSS 1.90% summed (partition 0.48% and 0.40%, top 1.35% and 1.50%) | sign-off IR checks; `make check-ir` |
 | SLVT cells | at most 28% | 4.4% partition, 3.8% top | `make checks` |
 | die area | 28,483 um2 partition, 175,600 um2 block | 28,483 and 174,234 um2, unchanged | sign-off goals |
 | partition utilization at the floorplan | 62% (2 points of tolerance) | 54.8% (listed) | `make checks` |
@@ -74,17 +75,20 @@ and the top's mutant survivors in
 | throughput | 1,875 results per 1,000 cycles at every read latency from 4 to 24 | 1,849 at read latency 24 and 1,852 with latencies drawn from 4 to 24 on the bench's workload run (listed); 1,893 at latency 4 in the same run; four seeds of 60,000 cycles on the RTL of `9bd5d7c`: 1,857 to 1,866 at latency 24, 1,881 to 1,888 at latency 4 | sign-off goal; [runs/2026-12-26_release_1.2.rst](runs/2026-12-26_release_1.2.rst) |
 | refresh | one every REFRESH cycles of the channel's own `phy_clkN`, at most 32 cycles late | at most 0 cycles late over 136 refreshes a channel with two PHY clocks 0.1% off, 35,000 cycles; at most 20 late at REFRESH 64 with full traffic (probe) | bench `timing` |
 | shadow-hit latency | 12 cycles | at most 10 over 3,136 hits on eight seeds and seven directed cases; exactly 9 on an idle block | bench `shadow` |
-| mutants | 26 of 30 | 26 of 30 partition at `a023b20` (25 at `5ab5129`, before the latency-4 check), 25 top (listed) | sign-off mutant checks (CI run at `a023b20`) |
-| coverage | 90% of lines and branches | 100% of lines and 99.7% of branches in the partition; the top passes its coverage check (CI at `a023b20`) | sign-off coverage checks |
+| mutants | 26 of 30 | 26 of 30 partition, 25 top (listed) | sign-off mutant checks |
+| coverage | 90% of lines and branches | 100% of lines and 99.7% of branches in the partition, 100% and 99.6% at the top | sign-off coverage checks |
 | size | first plan 67,000 cells a partition, 25,000 top | 70,159 and 44,448 synthesized; 81,531 and 63,866 routed | sign-off size figures |
 
-Power on the workload, at TT, was 27.09 mW for the partition in the
-release run at `5ab5129` (27.41 mW in release 1.1), with the workload's
-two measured phases at read latencies of 24 and 4 to 24. The block's
-figure was lost with the top's report, and `make account` did not run
-in this release. The partition's figure is the Liberty power of its
-cells and SRAMs with the workload's activity, plus the fixed 3 mW and
-6 mW that the limits give its two SRAMs.
+Power on the workload, at TT, is 27.24 mW for the partition and
+240.69 mW for the block (27.41 and 241.96 mW in release 1.1, whose
+workload ran at read latency 12 alone). The workload now measures three
+phases, at read latencies of 24, 4 to 24 and 4. The partition's figure
+is the Liberty power of its cells and SRAMs with the workload's
+activity, plus the fixed 3 mW and 6 mW that the limits give its two
+SRAMs. The block's figure counts each partition at its own run's
+figure, the top's own cells, the ten reorder SRAMs' Liberty power and
+their fixed 3 mW each. Both are estimates, since the SRAM views are
+typical only.
 
 Closed:
 
@@ -115,11 +119,16 @@ Closed:
   group, every supply strap of the two highest supply layers on its own
   net, and plain SDC files for each level, mode and corner, which source
   nothing and are timed against the project's constraints on the same
-  layout. The release run of 1.1 at `8070389` wrote and checked them; the hand-off of 1.2 did not run, because it needs the top's sign-off report.
+  layout. The hand-off of 1.2 ran at `b6e2fd8` on the release build,
+  and its checks passed.
 - The PHY strip allowances of the specification agree with the layout,
   and the flat timing fails where the top's share exceeds them.
 - The account of cells and power by unit, kind and buffered net
-  (`make account`), last run on the release of 1.1.
+  (`make account`), run on the release of 1.2 at `b6e2fd8`.
+- The buffers on the partitions' result buses at the top: 1.30 added
+  cells a bit on `rs0_data` and `rs1_data` against 1.5 (2,657 cells on
+  2,048 bits), down from 1.52 in release 1.1, counted from the account
+  at `b6e2fd8`.
 - Releases 1.0 at `eeb0097`, 1.0.1 at `2598b25`, 1.1 at `8070389` and
   1.2 at `a023b20`, with their notes in [doc/release.rst](doc/release.rst).
 
@@ -129,8 +138,8 @@ Open, each in `signoff/pending` or the design review with its figure:
   against 26. The five survivors and why none shows at the ports are
   in `signoff/pending`. The sign-off command's `patience` setting does
   not reach the proofs that would decide two of them, so the row's
-  reason starts with `tool:`. Sign-off 1.6d in the release run of 1.2
-  gave the same five survivors.
+  reason starts with `tool:`. Sign-off 1.6d in the sign-off run of 1.2
+  at `b6e2fd8` gave the same five survivors.
 - The throughput misses 1,875 results per 1,000 cycles at the PHY's
   longer read latencies: 1,849 at latency 24 on the bench, 1,857 to
   1,866 over long runs. The limit is the 128 reorder slots of each
@@ -147,22 +156,9 @@ Open, each in `signoff/pending` or the design review with its figure:
   (`partition_utilization`). The specification's start utilization and
   the unchanged die can't both hold, and the choice between them is
   open.
-- The top has 63,866 placed cells against 62,000 (`top_cells`). Its
-  partition result buses had 1.52 buffers a bit against 1.5 in release
-  1.1 (`top_bus_buffers`), not measured again.
+- The top has 63,866 placed cells against 62,000 (`top_cells`).
 - The top's sign-off hold at FF is +4.5 ps, under the +5 ps that the
   release asks, on a lane input port.
-- The release run is incomplete. Three sign-off runs went side by side
-  with the pre-landing CI run, and the machine's memory limit stopped
-  the top's sign-off process after its mutant check (its report was not
-  written) and a router session of the partition's run at `a023b20`.
-  Neither level has one complete sign-off run at `a023b20`, the block's
-  power figure and worst slew were lost, the top's clock, DRC and
-  constraint checks at `a023b20` had not ended when this was written,
-  and the hand-off and the account did not run. Every project check of
-  the `make signoff` passed but the listed utilization: clock checks,
-  flat timing, scan shift, equivalence, four-state reset and bump
-  sources, and the drop check on the top's IR check of `a023b20`.
 
 ## Building
 
