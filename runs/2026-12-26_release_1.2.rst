@@ -215,7 +215,20 @@ at both levels::
   SIGNOFF OPEN rlc_top (not signed off): 27 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 The partition's mutant check caught 26 of 30 (survivors 2, 8, 21 and 27) and 17 of 20 in control
-logic. The top's draw kept the five survivors of 1.1 (14, 17, 21, 25 and 26), so its row stays
+logic, which passes. Of its four survivors, 8 changes no output. It drops the term
+``!descriptor[D_UPDATE]`` from the condition under which a shadow hit frees a slot of the lane's
+queue region (``rlc_intake.sv``, ``region_kept``). The shadow raises ``hit`` only for a lookup,
+because its ``bypass_valid`` is registered from the same packet as the descriptor and only for a
+lookup or a configuration read, so ``hit`` is never high with an update in the descriptor and the
+dropped term is always true where the rest holds. A monitor in a copy of the bench, run outside
+the project, counted 0 such cycles over all twelve runs, while updates to an index that the shadow
+still held arrived often (128 to 174 in each channel in the hazard run). A directed case that kept
+both lanes' regions of one channel full for 1,500 cycles while each lane updated one index passed
+on the RTL and on the mutant alike, and was not added. The sign-off proof, which starts from zeros
+and runs under a time limit, left this mutant undecided. Survivor 2 is bit 29 of the 32-bit
+uncorrectable-error count, which no bench run reaches. Survivor 21 holds one bit of the read-data
+crossing's reset stop chain at 1, and survivor 27 gives the queue's read turn to lane 1 whenever
+both regions want a read. Neither has a test that catches it, and neither was analysed in full. The top's draw kept the five survivors of 1.1 (14, 17, 21, 25 and 26), so its row stays
 open with a reason that starts with ``tool:``. The top's clock, DRC, constraint and exception
 checks, which the first run at ``a023b20`` had not finished, passed.
 
