@@ -227,8 +227,11 @@ both lanes' regions of one channel full for 1,500 cycles while each lane updated
 on the RTL and on the mutant alike, and was not added. The sign-off proof, which starts from zeros
 and runs under a time limit, left this mutant undecided. Survivor 2 is bit 29 of the 32-bit
 uncorrectable-error count, which no bench run reaches. Survivor 21 holds one bit of the read-data
-crossing's reset stop chain at 1, and survivor 27 gives the queue's read turn to lane 1 whenever
-both regions want a read. Neither has a test that catches it, and neither was analysed in full. The top's draw kept the five survivors of 1.1 (14, 17, 21, 25 and 26), so its row stays
+crossing's reset stop chain at 1. Survivor 27 gives the queue's read to lane 1 whenever both
+regions want one. Each region keeps at most two reads ahead, so lane 1 then stops wanting and lane
+0 reads next, and the order between lanes is free at the ports. The workload run on the mutant's
+build gave the same result counts as without it, at read latencies 4 and 12, in the probes for
+survivor 26. Neither 21 nor 27 has a test that catches it, and neither was analysed in full. The top's draw kept the five survivors of 1.1 (14, 17, 21, 25 and 26), so its row stays
 open with a reason that starts with ``tool:``. The top's clock, DRC, constraint and exception
 checks, which the first run at ``a023b20`` had not finished, passed.
 
