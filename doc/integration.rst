@@ -210,13 +210,15 @@ ports                                      dir     functional shift     referenc
 other ``dfiN_*``                           out     660 ps     660 ps    ``phy_clkN`` pin edge
 ``scan_in``, ``scan_out``                  in, out 100 ps     4,000 ps  mean arrival of the chain's
                                                                         clock
+``scan_en``                                in      held at 0  4,000 ps  mean ``core_clk`` arrival at
+                                                                        the top's registers
 ========================================== ======= ========== ========= ==============================
 
 In the functional mode ``scan_en`` and ``test_mode`` are held at 0. In
 the shift mode ``test_mode`` and the SE pin of every scan flip-flop are
-held at 1, and ``scan_en`` itself stays free, because a constant 1 on a
-clock gate's test pin disables the gate's arc for the rising clock in
-the timer and would leave every register behind the gate untimed. Your
+held at 1, and every clock gate's test pin is held at 0 in the timer,
+because a case value of 1 there disables the gate's arc for the rising
+clock and would leave every register behind the gate untimed. Your
 shift constraints must do the same. The shift mode runs every clock at
 10 ns. The raw reset pins have a 900 ps bound to the block's
 synchronizers in the functional mode and no hold check, because they

@@ -262,11 +262,12 @@ bits.
   bank is then 16 times REFRESH. A REFRESH write acts when it reaches
   the channel. Refreshes already owed are still sent, and the next one
   comes at most the new REFRESH cycles later. No refresh is sent during
-  a reset, and the refresh count stops while either reset of the channel
-  is asserted and goes on after it. After a PHY reset the owed
-  refreshes, at most three, are sent first, and a refresh that was in
-  the command crossing when the reset came is lost, so its bank waits
-  for its next turn. A core reset starts refresh again at bank 0. The
+  a reset. The refresh count stops while a PHY reset of the channel is
+  asserted and goes on after it. After a PHY reset the owed refreshes,
+  at most three, are sent first, and a refresh that was in the command
+  crossing when the reset came is lost, so its bank waits for its next
+  turn. A core reset clears the count and starts refresh again at bank
+  0, with the first refresh due REFRESH cycles after the reset ends. The
   32-cycle bound applies again once the owed refreshes have been sent.
 * An update writes its entry to banks 0 to 15 in this order.
 

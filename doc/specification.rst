@@ -411,9 +411,9 @@ The tester follows this scan protocol:
 
 The shift mode's constraints therefore hold the reset pins high, like
 ``test_mode`` and the scan flip-flops' SE pins, and time no path from
-them. They leave ``scan_en`` free at the clock gates' test pins, where a
-constant 1 would disable the gates' arcs for the rising clock in the
-timer, so that every register behind a gate is timed in this mode too. The 900 ps
+them. They hold the clock gates' test pins at 0 in the timer, where a
+constant 1 would disable the gates' arcs for the rising clock, so that
+every register behind a gate is timed in this mode too. The 900 ps
 bound on the reset pins belongs to the functional mode, where the pins
 change at any time. The capture cycles are not a timed mode. They run
 at 10 ns, and the longest path from a reset pin through both levels,
