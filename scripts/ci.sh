@@ -51,42 +51,56 @@ verdict() {
     grep -q -E '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" && [ "$status" -eq 0 ]
 }
 
+# Start one step in the background and remember its job
+jobs_started=()
+background() {
+    local name=$1
+    step "$@" &
+    jobs_started+=("$name $!")
+}
+
+# Count the background steps once they end
+collect() {
+    local job
+    for job in "${jobs_started[@]}"; do
+        set -- $job
+        if wait "$2"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$1")
+        fi
+    done
+    jobs_started=()
+}
+
 # Check the lock, the design, the bench and the mutants at both levels, beside the flow
-step signoff_top_function verdict "$out/signoff_top_function.txt" \
-    signoff run signoff/rlc_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/signoff/rlc_top &
-top_job=$!
-step signoff_chan_function verdict "$out/signoff_chan_function.txt" \
-    signoff run signoff/rlc_chan.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff/rlc_chan &
-chan_job=$!
+background signoff_top_function verdict "$out/signoff_top_function.txt" \
+    signoff run signoff/rlc_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/signoff/rlc_top
+background signoff_chan_function verdict "$out/signoff_chan_function.txt" \
+    signoff run signoff/rlc_chan.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff/rlc_chan
+
+# See the project's own checks fail on their bad inputs, beside the flow too
+step routed_cases python3 tests/cases/check_flow_cases.py
+step ir_sources_cases make ir-sources-cases
+background own_check_cases make check-cases
 
 # Build both levels at full size as far as the flow goes
 step flow make ci-flow
-
-# Collect the function checks
-for job in "signoff_top_function $top_job" "signoff_chan_function $chan_job"; do
-    set -- $job
-    if wait "$2"; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-        failures+=("$1")
-    fi
-done
 
 # Hold the routed results to zero router violations and no negative slack, apart from listed misses
 step routed python3 scripts/check_flow.py \
     rlc_chan=build/rlc_chan/final/figures.txt rlc_top=build/rlc_top/final/figures.txt
 
-# See the project's own checks fail on their bad inputs
-step routed_cases python3 tests/cases/check_flow_cases.py
-step ir_sources_cases make ir-sources-cases
-step own_check_cases make check-cases
-
-# Hold each level's constraints and taps to the limits
-step early_chan verdict "$out/early_chan.txt" \
-    signoff run signoff/rlc_chan.toml --early build/rlc_chan/place/rlc_chan.def --out build/ci/signoff/rlc_chan.early
-step early_top verdict "$out/early_top.txt" \
-    signoff run signoff/rlc_top.toml --early build/rlc_top/place/rlc_top.def --out build/ci/signoff/rlc_top.early
+# Start the long checks of the layouts while the function checks finish
+# Each level's constraints and taps against the limits, each level's last netlist proved equal to
+# the RTL, and a shift through every scan chain of both final netlists.
+background early_chan verdict "$out/early_chan.txt" \
+    signoff run signoff/rlc_chan.toml --early build/rlc_chan/place/rlc_chan.def -j 3 --out build/ci/signoff/rlc_chan.early
+background early_top verdict "$out/early_top.txt" \
+    signoff run signoff/rlc_top.toml --early build/rlc_top/place/rlc_top.def -j 2 --out build/ci/signoff/rlc_top.early
+background eqcheck make eqcheck
+background scan make scan-sim
 
 # Hold the placed designs to the floorplan and scan targets
 step placed_chan python3 scripts/check_placed.py --level partition \
@@ -101,17 +115,14 @@ step cells_chan listed hold_buffer_area_rlc_chan make check-cells-chan
 step cells_top make check-cells-top
 step utilization listed partition_utilization make check-utilization
 
-# Prove each level's last netlist equal to the RTL
-step eqcheck make eqcheck
-
-# Shift through every scan chain of both final netlists
-step scan make scan-sim
-
 # Hold the committed bump sources to the final straps
 step ir_sources make ir-sources-check
 
 # Hold the control outputs to known values after reset
 step fourstate make fourstate
+
+# Wait for the background steps
+collect
 
 echo
 if [ "$failed" -gt 0 ]; then
