@@ -85,6 +85,11 @@ step routed_cases python3 tests/cases/check_flow_cases.py
 step ir_sources_cases make ir-sources-cases
 background own_check_cases make check-cases
 
+# Place the partition, then check its constraints and taps beside the rest of the flow
+step flow_place_chan make place-chan
+background early_chan verdict "$out/early_chan.txt" \
+    signoff run signoff/rlc_chan.toml --early build/rlc_chan/place/rlc_chan.def -j 2 --out build/ci/signoff/rlc_chan.early
+
 # Build both levels at full size as far as the flow goes
 step flow make ci-flow
 
@@ -93,12 +98,10 @@ step routed python3 scripts/check_flow.py \
     rlc_chan=build/rlc_chan/final/figures.txt rlc_top=build/rlc_top/final/figures.txt
 
 # Start the long checks of the layouts while the function checks finish
-# Each level's constraints and taps against the limits, each level's last netlist proved equal to
+# The top's constraints and taps against the limits, each level's last netlist proved equal to
 # the RTL, and a shift through every scan chain of both final netlists.
-background early_chan verdict "$out/early_chan.txt" \
-    signoff run signoff/rlc_chan.toml --early build/rlc_chan/place/rlc_chan.def -j 3 --out build/ci/signoff/rlc_chan.early
 background early_top verdict "$out/early_top.txt" \
-    signoff run signoff/rlc_top.toml --early build/rlc_top/place/rlc_top.def -j 2 --out build/ci/signoff/rlc_top.early
+    signoff run signoff/rlc_top.toml --early build/rlc_top/place/rlc_top.def -j 4 --out build/ci/signoff/rlc_top.early
 background eqcheck make eqcheck
 background scan make scan-sim
 
