@@ -220,20 +220,25 @@ logic, which passes. Of its four survivors, 8 changes no output. It drops the te
 queue region (``rlc_intake.sv``, ``region_kept``). The shadow raises ``hit`` only for a lookup,
 because its ``bypass_valid`` is registered from the same packet as the descriptor and only for a
 lookup or a configuration read, so ``hit`` is never high with an update in the descriptor and the
-dropped term is always true where the rest holds. A monitor in a copy of the bench, run outside
-the project, counted 0 such cycles over all twelve runs, while updates to an index that the shadow
+dropped term is always true where the rest holds. A monitor in a copy of the bench, run outside the
+project, counted 0 such cycles over all twelve runs, while updates to an index that the shadow
 still held arrived often (128 to 174 in each channel in the hazard run). A directed case that kept
 both lanes' regions of one channel full for 1,500 cycles while each lane updated one index passed
 on the RTL and on the mutant alike, and was not added. The sign-off proof, which starts from zeros
 and runs under a time limit, left this mutant undecided. Survivor 2 is bit 29 of the 32-bit
 uncorrectable-error count, which no bench run reaches. Survivor 21 holds one bit of the read-data
-crossing's reset stop chain at 1. Survivor 27 gives the queue's read to lane 1 whenever both
-regions want one. Each region keeps at most two reads ahead, so lane 1 then stops wanting and lane
-0 reads next, and the order between lanes is free at the ports. The workload run on the mutant's
-build gave the same result counts as without it, at read latencies 4 and 12, in the probes for
-survivor 26. Neither 21 nor 27 has a test that catches it, and neither was analysed in full. The top's draw kept the five survivors of 1.1 (14, 17, 21, 25 and 26), so its row stays
-open with a reason that starts with ``tool:``. The top's clock, DRC, constraint and exception
-checks, which the first run at ``a023b20`` had not finished, passed.
+crossing's reset stop chain at 1, so the core side clears its read pointer four cycles into a
+channel reset instead of eight. Read from the RTL, the pointer is held at 0 for the rest of the
+reset in both forms and no pop happens during it, and its new value reaches the PHY side through
+two ``phy_clk`` synchronizer stages, after that side's own reset has stopped every push, so no port
+sees the change for a reset of the 100 ns minimum. Survivor 27 gives the queue's read to lane 1
+whenever both regions want one. Each region keeps at most two reads ahead, so lane 1 then stops
+wanting and lane 0 reads next, and the order between lanes is free at the ports. The workload run
+on the mutant's build gave the same result counts as without it, at read latencies 4 and 12, in the
+probes for survivor 26. Neither 21 nor 27 has a test that catches it, and 27 was not analysed in
+full. The top's draw kept the five survivors of 1.1 (14, 17, 21, 25 and 26), so its row stays open
+with a reason that starts with ``tool:``. The top's clock, DRC, constraint and exception checks,
+which the first run at ``a023b20`` had not finished, passed.
 
 ================================== ======================== ========================
 figure (sign-off, ``b6e2fd8``)     rlc_chan                 rlc_top
